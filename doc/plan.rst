@@ -1,0 +1,313 @@
+Uzhhorod-BSC plan
+=================
+
+Uzhhorod-BSC measures positioning reference signals (PRS) from up to 16 TRPs and steers
+the handset's receive beams toward them. For each PRS repetition it takes the resource
+elements of the active panel's two polarization streams from the FFT, builds a 4,096-tone
+channel estimate per stream, transforms it into a delay profile, finds the first path,
+updates a table of 16 TRPs by 64 receive beams, selects the best beam of each TRP with
+hysteresis, and tells the RF controller which beam to apply next. It is one flat block on
+ASAP7 with M8 and M9 removed, clocked at 860.16 MHz (period 1,162.57 ps). The ports and
+registers are in the Uzhhorod-BSC interface note.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+     - macros
+   * - ingest
+     - ``bsc_ingest``, ``bsc_gold``
+     - skid buffer, comb extraction, Gold descrambling, scaling, de-staggering with accumulation
+     -
+   * - estimate memory
+     - ``bsc_est_mem``
+     - 16 banks, bank map, port registers, read and write switch, clear
+     - 16
+   * - transform sequencer
+     - ``bsc_xform``
+     - stage and butterfly addresses, even/odd schedule, stage drains
+     -
+   * - butterfly engines
+     - ``bsc_butterfly`` x ``BUTTERFLY_ENGINES``
+     - radix-2 butterfly with one-half scaling
+     -
+   * - twiddle store
+     - ``bsc_twiddle``
+     - quarter-wave table and its expansion
+     - 2
+   * - first-path detector
+     - ``bsc_detect``
+     - power, noise floor, peak, threshold crossing
+     -
+   * - beam-pair tracker
+     - ``bsc_tracker``
+     - filtered power per TRP and beam, best beam with hysteresis, rescan, clear
+     - 4
+   * - sweep scheduler
+     - ``bsc_sched``
+     - beam order and the beam command link
+     -
+   * - report builder
+     - ``bsc_report``
+     - report words, FIFO of 4 reports, report link
+     -
+   * - control
+     - ``bsc_ctrl_axi`` (ctrl_clk), ``bsc_regs`` (core_clk)
+     - AXI4-Lite slave, register file, window access
+     -
+   * - sequencer
+     - ``bsc_seq``
+     - descriptor queue and measurement state machine
+     -
+   * - wrappers
+     - ``bsc_sram_256x64``, ``bsc_clock_gate``, ``bsc_sync``, ``bsc_reset_sync``
+     - macro, clock gate, synchronizers
+     -
+
+Ingest
+------
+
+The descriptor's TRP selects its configuration: sequence ID ``nid``, comb size ``K``
+(2, 4, 6 or 12), comb offset ``koff``, symbol count ``L`` (2, 4, 6 or 12, at least ``K``),
+``prb`` (24 to 272, a multiple of 4) and the slot ``ns`` and first symbol ``l0`` of the
+descriptor. A symbol has ``N = 12 prb`` tones, at most 3,264. Accepted beat ``j`` after the
+first beat is tone ``k = j mod N`` of symbol ``l = j div N``.
+
+Comb. The tone is a PRS element when ``(k - (koff + kp(l)) mod K) mod K = 0``, with ``kp``
+from the standard's comb pattern:
+
+.. list-table::
+   :header-rows: 1
+
+   * - K
+     - kp(l) for l = 0, 1, 2, ..., repeating
+   * - 2
+     - 0, 1
+   * - 4
+     - 0, 2, 1, 3
+   * - 6
+     - 0, 3, 1, 4, 2, 5
+   * - 12
+     - 0, 6, 3, 9, 1, 7, 4, 10, 2, 8, 5, 11
+
+The element index in the symbol is ``m = k div K``. Over the first ``K`` symbols every tone
+is seen once, and over all ``L`` symbols ``L / K`` times (the looks).
+
+Gold sequence. ``c(n) = (x1(n + 1600) + x2(n + 1600)) mod 2`` with
+``x1(n + 31) = x1(n + 3) + x1(n)``, ``x2(n + 31) = x2(n + 3) + x2(n + 2) + x2(n + 1) + x2(n)``
+(mod 2), ``x1(0) = 1``, ``x1(1..30) = 0`` and ``x2(i)`` bit ``i`` of
+
+    c_init = (2^22 floor(nid / 1024) + 2^10 (14 ns + l0 + l + 1) (2 (nid mod 1024) + 1) + (nid mod 1024)) mod 2^31
+
+for each symbol. The sequence restarts at ``n = 0`` at tone 0 of every symbol. The element
+``m`` uses ``c0 = c(2m)`` and ``c1 = c(2m + 1)``; ``m`` counts from the first PRS element of
+the band, not from point A. The hardware reaches ``n = 1600`` at once by a constant 31 x 31
+jump matrix over GF(2), and steps two bits per element.
+
+Descrambling. With ``s0 = 1 - 2 c0`` and ``s1 = 1 - 2 c1``, each stream's element
+``y = yi + j yq`` becomes ``d = y (s0 - j s1)``:
+
+    di = yi s0 + yq s1,    dq = yq s0 - yi s1   (18-bit signed)
+
+Scaling. ``e = d >>> sh`` (arithmetic shift, rounding toward minus infinity) with ``sh`` 3,
+4, 4 and 5 for 1, 2, 3 and 6 looks. Since ``|d|`` is at most 2^16, a tone's magnitude summed
+over its looks stays below 12,300, under 2^14.
+
+De-staggering. The memory is cleared before the first beat (256 cycles, all banks at once),
+and every element adds ``e`` into word ``bitrev12(k)`` of the estimate: 16-bit wrap-free add
+of each component. Tones ``k >= N`` stay zero. Each element is one read on an even cycle and
+one write on a later odd cycle. Elements are at least two beats apart, and a tone comes back
+only one symbol later, so no read can see a write in flight.
+
+Estimate memory
+---------------
+
+4,096 words of 64 bits (layout as ``s_data``) in 16 banks of 256 rows. Word address
+``a[11:0]`` lies in row ``a[11:4]`` of bank
+
+    bank = a[3:0] XOR (a4 * 3) XOR (a5 * 5) XOR (a6 * 7) XOR (a7 * 6) XOR (a8 * 9) XOR (a9 * 10) XOR (a10 * 11) XOR (a11 * 12)
+
+where ``ai * c`` is the 4-bit constant ``c`` when bit ``i`` is set. The 12 columns of the map
+(1, 2, 4, 8, 3, 5, 7, 6, 9, 10, 11, 12) are distinct and nonzero, and any three cyclically
+adjacent columns are linearly independent, so the words that one read cycle of the transform
+takes fall in distinct banks at 1, 2 and 4 engines. The model checks this exhaustively.
+
+Reads are on even cycles and writes on odd cycles (cycle parity of a free-running bit), so no
+bank sees both in one cycle. A read returns its data 3 cycles after the request (request
+registered in the bank's channel, macro, data captured in the middle band).
+
+Transform
+---------
+
+An in-place 4,096-point inverse transform, decimation in time, on both streams at once. The
+input is in bit-reversed order, so delay bin ``n`` ends in word ``n``. Stage ``s`` (0 to 11)
+pairs word ``i`` (bit ``s`` clear) with ``i + 2^s``, twiddle index
+``kw = (i mod 2^s) << (11 - s)``.
+
+Words read together: at 1 engine, one pair per read cycle; at 2 engines, pairs ``i`` and
+``i XOR 2^t`` with ``t = (s + 1) mod 12``; at 4 engines, ``i``, ``i XOR 2^t1``,
+``i XOR 2^t2``, ``i XOR 2^t1 XOR 2^t2`` with ``t1 = (s + 1) mod 12`` and
+``t2 = (s + 2) mod 12``. The order of butterflies within a stage is free, since each touches
+its own words. Every read cycle takes ``2 E`` words (``E = BUTTERFLY_ENGINES``) and the
+matching write cycle writes as many back. Before stage ``s + 1`` reads, stage ``s`` drains
+(16 cycles).
+
+Butterfly, per stream, with 16-bit two's complement ``a``, ``b`` and twiddle ``w``:
+
+    pr = br wr - bi wi,    pi = br wi + bi wr
+    x0 = (a 2^15 + p + 2^15) >>> 16,    x1 = (a 2^15 - p + 2^15) >>> 16
+
+for real and imaginary parts alike, ``x0`` to word ``i`` and ``x1`` to word ``i + 2^s``. The
+results are taken as 16 bits. With inputs below 2^14 in magnitude and ``|w| <= 1``, each
+stage keeps the largest magnitude below 2^14 plus one LSB per stage, so nothing overflows.
+At 2 engines, engine 0 takes stream 0 and engine 1 stream 1. The engine pipeline is
+multiply, multiply-add, add with rounding, 3 cycles after its input register.
+
+Twiddles. Software loads ``C[r] = round(32767 cos(2 pi r / 4096))`` and
+``S[r] = round(32767 sin(2 pi r / 4096))`` for ``r`` 0 to 1023 into the twiddle window:
+word ``w`` holds ``C[2w]`` in bits 15:0, ``S[2w]`` in 31:16, ``C[2w+1]`` in 47:32 and
+``S[2w+1]`` in 63:48. Word ``w`` sits in macro ``w mod 2``, row ``w div 2``. For
+``kw = 1024 q + r``: ``w = C[r] + j S[r]`` when ``q = 0`` and ``w = -S[r] + j C[r]`` when
+``q = 1``. The factors of one read cycle lie in at most two words, ``r div 2`` and the next,
+which sit in different macros, so both macros read once per cycle serve 1, 2 and 4 engines.
+
+First-path detector
+-------------------
+
+Pass 1 reads bins 0 to 4,095, two per cycle. Power per bin is
+``P(n) = I0^2 + Q0^2 + I1^2 + Q1^2`` (32 bits, which the scaling bound guarantees). It
+keeps the peak (largest ``P``, the lowest bin on a tie) and the sum of ``P`` over the noise
+window, the last ``2^nw`` bins (``4096 - 2^nw`` to 4,095). The noise floor is
+``noise = sum >> nw`` and the threshold ``thr = (noise x tf) >> 4``.
+
+Pass 2 reads ``ws + 1`` bins, from ``(peak - ws) mod 4096`` up to the peak, two per cycle
+in address order with wrap. The first path is the first of these bins with ``P(n) > thr``.
+If the peak itself is not above the threshold, the repetition is not detected and the first
+path is the peak. The measurement ``M`` is the first-path power when detected and 0 when not.
+
+Beam-pair tracker
+-----------------
+
+One word per TRP and beam, word address ``64 t + b``, in 4 macros (macro ``t div 4``, row
+``64 (t mod 4) + b``): [31:0] filtered power ``P``, [43:32] last delay bin, [59:44] stamp
+(the report's sequence number), [62:60] measurement count (saturating at 7), [63] valid.
+Flops hold each TRP's best beam, its valid bit and its filtered power.
+
+Update for TRP ``t``, beam ``b``, measurement ``M``, delay ``d``:
+
+1. Read the word. If it is not valid, ``P' = M``, else ``P' = P + ((M - P) >>> k)``
+   (33-bit signed difference).
+2. Write ``{1, min(count + 1, 7), stamp, d, P'}`` back.
+3. Decide in one cycle: with no valid best, ``b`` becomes best with ``P'``. If ``b`` is the
+   best beam, the best power becomes ``P'``, and when ``P'`` is below the old best power a
+   rescan follows. Otherwise ``b`` becomes best when ``P' > Pbest + HYST`` (33-bit compare).
+
+Rescan: read the TRP's 64 words in beam order 0 to 63 and, for each valid word, make it the
+best when its ``P > Pbest + HYST``, with the same one-cycle decision and the best as it
+stands after the previous word. From SRAM read to write-back an update takes at most 8
+cycles, and a rescan about 70.
+
+After a core reset the tracker writes zero to all 1,024 words (256 cycles, four macros at
+once) before any port is ready.
+
+Sweep scheduler
+---------------
+
+Per TRP the scheduler keeps a 2-bit phase and a 6-bit sweep pointer, both 0 after reset.
+When a command of type 0 goes out for TRP ``t``:
+
+- without a valid best beam (the init pass), the beam is the sweep pointer, which then
+  steps by one (mod 64);
+- otherwise, by phase: 0 the best beam, 1 best plus the neighbour step, 2 best minus the
+  step (mod 64), 3 the sweep pointer, which then steps by one (a stale revisit); the phase
+  then steps by one (mod 4).
+
+A hold command changes neither. The send rule is in the interface note, section "Beam
+command link".
+
+Sequencer
+---------
+
+One repetition is measured at a time, since the estimate memory holds one. The states are
+idle, clear (256 cycles), intake, drain of the ingest, transform, detection pass 1 and pass
+2. The memory is then free for the next descriptor's clear, while the tracker update and
+the report of this one run on. The spacing flag compares the descriptor's start time with
+the ``TIME`` of the previous repetition's last beat.
+
+Cycle budget at 2 engines, from the cycle in which the last beat is offered to the first
+report word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - ingest pipeline tail
+     - 16
+   * - transform, 2 x 12 x 2,048 butterflies at 2 per cycle
+     - 24,576
+   * - stage drains, 12 x 16
+     - 192
+   * - detection pass 1
+     - 2,048
+   * - detection pass 2, at most 1,024 bins
+     - 512
+   * - detector pipeline, tracker update, report
+     - 40
+   * - rescan
+     - 70
+   * - total
+     - 27,454 (limit 32,000)
+
+The transform term scales as 1 / ``BUTTERFLY_ENGINES``, so ``measurement_cycles x
+BUTTERFLY_ENGINES`` stays below 64,000 at 1, 2 and 4 engines.
+
+Verification
+------------
+
+The model in model/ is bit-exact to this plan and writes the cases in tests/cases/, one
+folder a case. The testbench in tb/ drives each case through the ports and compares every
+beam command and report word with the case's expectations. All numbers in the files are
+hexadecimal, one item a line, and ``#`` starts a comment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - line
+     - meaning
+   * - ``setup.txt``
+     - ``ADDR DATA``
+     - 32-bit control writes made in order after reset, the twiddle load included
+   * - ``desc.txt``
+     - ``DESC_LO START BEATS READY_DELAY``
+     - one descriptor: ``START`` counts from the case's time base (see below),
+       ``BEATS`` is the number of beats the bench feeds for it, and the bench holds
+       ``beam_ready`` low for ``READY_DELAY`` cycles after ``beam_valid`` rises
+   * - ``samples.txt``
+     - ``FL DATA``
+     - one beat: ``FL`` bit 1 is ``s_first``, bit 0 ``s_last``, ``DATA`` is ``s_data``
+   * - ``beam.txt``
+     - ``DATA``
+     - each expected ``beam_data`` in order
+   * - ``report.txt``
+     - ``DATA``
+     - each expected report word in order, dropped reports left out
+   * - ``final.txt``
+     - ``ADDR DATA``
+     - expected register reads after the last report (``BEST``, ``DROP_COUNT``, tracker words)
+   * - ``case.txt``
+     - ``KEY VALUE``
+     - options: ``rpt_hold`` (1: ``rpt_ready`` stays low until every descriptor's
+       measurement has ended), ``stall`` (percent of cycles with ``s_valid`` low)
+
+The time base is ``TIME`` read after the setup writes, plus 0x1000. The bench pushes every
+descriptor with ``START`` plus the base, and offers a descriptor's beats from the cycle in
+which ``TIME`` reaches its start, as an FFT would. The model predicts, with a coarse timing
+model, which tracker state each beam command sees and whether it is a hold, and generates
+only cases whose decisions have at least 2,000 cycles of margin.
