@@ -144,7 +144,9 @@ configuration of the descriptor's TRP.
 
 The next repetition's first PRS symbol must come at least ``SPACING`` cycles after the last
 beat of the previous one. A descriptor that breaks this is still measured, and its report
-carries the spacing flag.
+carries the spacing flag. The check takes ``start`` minus the ``TIME`` of the previous last
+beat as a signed 32-bit difference. The first descriptor after a core reset has no previous
+one and is never flagged.
 
 Beam command link
 -----------------
@@ -177,9 +179,13 @@ Otherwise the beam is chosen from the tracker as it stands in that cycle (plan, 
 "Sweep scheduler") and command 0 is sent.
 
 ``beam_valid`` stays high, with the same data, until ``beam_ready``. A command that is
-accepted in a cycle in which ``TIME`` is past its deadline is late: the panel may have
-switched during the reception, so the repetition is measured and reported with the late
-flag and the tracker is not updated. The beam of every accepted command, 0 or 1, becomes
+accepted in a cycle in which ``TIME`` is past its deadline (``TIME > start - SWITCH_TIME``)
+is late: the panel may have switched during the reception, so the repetition is measured
+and reported with the late flag and the tracker is not updated. A hold command is sent after
+its deadline, so it is always late as well. For a late repetition the tracker word is still
+read, so that report word 3 can carry its stored power, but nothing is written and no
+rescan follows. Its measurement counts as finished for the next command's send rule once
+its detection is done. The beam of every accepted command, 0 or 1, becomes
 the panel's current beam, which is 0 after a core reset.
 
 Report link
@@ -386,9 +392,10 @@ Register map
      -
      - 4,096 words, word n at 0x8000 + 8n
 
-``TRP_CFG0`` rejects, with SLVERR, a
-symbol count below the comb size, a comb offset not below the comb size, and ``prb`` outside
-24 to 272 or not a multiple of 4. ``DETECT`` rejects ``nw`` outside 4 to 10.
+``TRP_CFG0`` rejects, with SLVERR, a comb and symbol pair that the standard does not allow
+(the symbol count must be a multiple of the comb size: comb 2 with 2, 4, 6 or 12 symbols,
+comb 4 with 4 or 12, comb 6 with 6 or 12, comb 12 with 12), a comb offset not below the comb
+size, and ``prb`` outside 24 to 272 or not a multiple of 4. ``DETECT`` rejects ``nw`` outside 4 to 10.
 
 Queue: ``DESC_START`` writes push into a queue of 4. A push into a full queue gets SLVERR
 and is lost. A descriptor leaves the queue when its last beat is accepted.

@@ -95,7 +95,8 @@ from the standard's comb pattern:
    * - 12
      - 0, 6, 3, 9, 1, 7, 4, 10, 2, 8, 5, 11
 
-The element index in the symbol is ``m = k div K``. Over the first ``K`` symbols every tone
+The symbol index ``l`` counts from the repetition's first symbol, so ``kp`` takes ``l mod K``, while
+``c_init`` takes the slot's symbol number ``l0 + l``. The element index in the symbol is ``m = k div K``. Over the first ``K`` symbols every tone
 is seen once, and over all ``L`` symbols ``L / K`` times (the looks).
 
 Gold sequence. ``c(n) = (x1(n + 1600) + x2(n + 1600)) mod 2`` with
@@ -311,3 +312,134 @@ descriptor with ``START`` plus the base, and offers a descriptor's beats from th
 which ``TIME`` reaches its start, as an FFT would. The model predicts, with a coarse timing
 model, which tracker state each beam command sees and whether it is a hold, and generates
 only cases whose decisions have at least 2,000 cycles of margin.
+
+Clocks, resets and modes
+------------------------
+
+``core_clk`` runs every unit but the AXI slave, at 860.16 MHz (28 x 30.72 MHz, period
+1,162.57 ps). ``ctrl_clk`` is ``core_clk`` divided by 2 outside the block, supplied on its
+own pin with rising edges aligned to every other ``core_clk`` rising edge. The constraints
+create it as a generated clock of ``core_clk`` on its port, so every path between the two
+clocks is timed in one core period with no exception, and the control handshake needs no
+synchronizer. The skew between the two pins is limited to 20 ps at the top level, and we add
+those 20 ps to the setup and hold uncertainty of every path between the clocks.
+
+Each reset pin passes a two-flop synchronizer of its own clock (``bsc_reset_sync``) for
+assertion and release alike, so no flop and no neighbour sees a reset edge at an arbitrary
+phase. The last synchronizer flop gates every ready and valid output of its domain and feeds
+a registered reset tree, one flop per unit. Every other flop has a synchronous reset,
+because ASAP7 has no scan flop with an asynchronous reset. A reset therefore needs a running
+clock. The minimum length of 16 core cycles covers the two synchronizer flops (2 core or 4
+core cycles on the control side), the tree flop and the control handshake.
+
+Scan shift runs both clock pins at 100 MHz in phase with ``scan_en`` high. Chains 0 to 6
+hold the ``core_clk`` flops and chain 7 the ``ctrl_clk`` flops. Synchronizers and macros
+are not on chains.
+
+Clock tree
+~~~~~~~~~~
+
+The clock pins sit near the middle of the north edge, between the report and control pin
+groups, so the root buffer is placed there and the tree spreads south and to both sides.
+Tree wires are estimated on M5 (19 ohm/um against the platform's 51 ohm/um default), with
+LVT buffers. Each macro's clock pin is taken off the macro tree and hung on the leaf that
+clocks its input registers, with a deliberate delay after it, so that the macro's 50 ps
+hold needs at most one buffer per input.
+
+Floorplan
+---------
+
+The outline is 2:1 with the long edge north and is fixed at RTL freeze. It is sized so that
+the cells, with every flop counted at its scan-flop area, and the macros fill 52% of the
+core at the floorplan. The 22 macros cover 22 x 16.72 x 42.0 = 15,449 um2.
+
+    core area = (cell area + 15,449 um2) / 0.52,    height = sqrt(core area / 2),    width = 2 height
+
+``flow/floorplan.py`` reads the synthesized netlist, derives these numbers and writes the
+floorplan script, so the outline follows the netlist until RTL freeze.
+
+Macros stand upright in back-to-back pairs (R0 on the left with its pins west, MY on the
+right with its pins east), so the pins of neighbouring pairs face one shared vertical
+channel. Each macro's input registers and their hold buffers sit in its channel, and read
+data is captured in the band. A channel of 12 um holds two rows of about 5 um of cells
+between 2-um halos, enough for one macro's 74 input registers and two hold buffers each.
+
+From the south:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - height
+     - contents
+   * - row S
+     - 42 um and a 2-um halo
+     - estimate banks 0 to 7 in the west and centre, the 4 tracker macros at the east end
+   * - middle band
+     - at least 32 um
+     - butterfly engines and the read and write switch at the centre, detector east of them, tracker logic in the east
+   * - row M
+     - 42 um and 2-um halos
+     - estimate banks 8 to 11, the twiddle pair at the centre above the engines, banks 12 to 15
+   * - north band
+     - the rest, about 23 um
+     - ingest under the sample pins, report builder under the report pins, clock root, AXI slave and register file under the control pins, scheduler under the beam pins
+
+Row S holds 12 macros in 6 pairs, 6 x 33.44 = 200.6 um, and 7 channels, so a 290-um core
+leaves channels of 12.8 um. Row M holds 10 macros in 5 pairs and its channels are wider.
+ASAP7's tap rule puts a tap at both ends of every row segment, so short rows in the
+channels are legal, and every cell stays within 30 um of a tap.
+
+All 295 pins are on the north edge on M5, west to east: ``s_*``, ``rpt_*``, ``core_clk``
+and ``core_rst_n``, ``ctrl_*``, ``beam_*``, ``scan_*``. The order is held in one file,
+``flow/pin_order.txt``.
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 rails follow the rows. M5 straps cross the logic and every macro, where they join
+the macro's M4 stripes. M6 and M7 carry the block's straps in pairs of VDD and VSS, and the
+M7 straps are the block's supply pins. A strap of width ``w`` on a layer of pitch ``p``
+blocks ``(w + p) / p`` tracks, so a VDD and VSS pair every ``P`` um uses
+``2 (w + p) / P`` of the layer's tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - track pitch
+     - strap width
+     - pair pitch
+     - tracks used
+     - limit
+   * - M6
+     - 0.064 um
+     - 0.288 um
+     - 6.0 um
+     - 11.7%
+     - 15%
+   * - M7
+     - 0.064 um
+     - 0.544 um
+     - 10.0 um
+     - 12.2%
+     - 25%
+
+Static IR drop is judged at the typical corner on the workload, with 1.5 mW added for each
+SRAM macro, against 3% of the supply per rail.
+
+Timing plan
+-----------
+
+- Setup at SS (0.63 V, 100 C), hold at SS and FF, uncertainty 35 ps for setup and 8 ps for
+  hold, 5% OCV on cells and nets and 10% on the SRAMs, whose Liberty has one typical view.
+- Port budgets of the specification count from the mean clock arrival at the port
+  registers: ``s_*`` 465 ps, ``rpt_*`` 580 ps, ``beam_*`` 630 ps and ``ctrl_*`` 1,050 ps
+  on ``ctrl_clk``. Every interface signal is registered at the boundary.
+- SRAM paths: address and data registered in the bank's channel, read data captured in the
+  middle band, then the switch and a register at the engine. The macro's clock-to-output is
+  218 ps before derate, and its setup and hold are 50 ps.
+- The butterfly multiplies in two stages and adds with rounding in a third. The hysteresis
+  decision of the tracker is one cycle by requirement.
+- LVT is the base flavour for flops and the clock tree. SLVT is used only by timing repair
+  and is held to 28% of cells by the floorplan check.

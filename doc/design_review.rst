@@ -1,0 +1,112 @@
+Uzhhorod-BSC design review
+==========================
+
+We reviewed the requirements and the plan by working through concrete cases: area and pin
+counts against the floorplan, timing budgets across the block's boundaries and corners, the
+clock and power plans, and the hazards of the design. Every finding was fixed in the
+specification. In the tables, "plan" is the Uzhhorod-BSC plan and "interface" the
+Uzhhorod-BSC interface, each followed by the section that now holds the fix.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Beam command sent too late. With comb 12 and 12 symbols in consecutive slots (7,680 cycles a symbol), repetition i+1 starts 15,360 cycles after the last symbol of i, but its command left only after i's report, 27,384 cycles later.
+     - high
+     - The command is due after the previous last beat and goes out by the start minus the switch time. A hold command is sent when that cannot be met. Interface, "Beam command link".
+     - ``test=close``
+   * - A faded best beam is never replaced. TRP 2 has beam 17 best at 8,000 and beam 18 at 7,000, within the hysteresis. Beam 17 is then measured at 1,000, filters to 4,500 and stays best.
+     - high
+     - A fall of the best beam's power starts a rescan of the TRP's 64 words. Plan, "Beam-pair tracker".
+     - ``test=rescan``
+   * - Repeated looks of a tone overwrite each other. Comb 2 with 12 symbols loses five of six looks (7.8 dB). Comb 4 and comb 6 with 12 symbols lose 4.8 and 3.0 dB.
+     - high
+     - Every look is accumulated. The memory is cleared when a repetition starts, and each element is read, added and written back. Plan, "Ingest".
+     - ``test=combs``, every legal comb and symbol count, comb 2 with 12 symbols included
+   * - Ports handshake for a cycle or two after reset. With ``s_valid`` high when ``core_rst_n`` falls, beats are accepted and lost, and a report stops without ``rpt_last``.
+     - high
+     - Every valid and ready output is gated by the output flop of its reset synchronizer. A report begins with a header holding the sequence number and beat count. Interface, "Ports", "Report link" and "Resets".
+     - ``test=core_reset``, ``test=ctrl_reset``, ``test=both_reset``
+   * - 64-bit words torn across two 32-bit accesses. A core reset between the halves of a twiddle write committed factor 0 as 0 + 0j with OKAY. A tracker update between the halves of a read returned the new stamp beside the old power.
+     - high
+     - The low half is staged on the control side and cleared only by ``ctrl_rst_n``. The high half commits both, an orphan high half gets SLVERR, and a low-half read captures the whole word. Interface, "64-bit windows".
+     - ``test=windows``
+   * - Report back-pressure (``rpt_ready`` low for 150 us) stops beam steering and sample intake.
+     - medium
+     - A FIFO of 4 reports drops and counts on overflow. Commands and intake do not depend on the report link. Interface, "Report link".
+     - ``test=backpressure``
+   * - One estimate store, and latency counted from the wrong point. With TRP 0 on symbols 0 to 5 and TRP 1 on symbols 6 and 7 of one slot, TRP 1's report left 46,000 cycles after its last PRS symbol, while the figure counted from the last accepted beat still read 27,384.
+     - medium
+     - ``measurement_cycles`` counts from the first cycle in which the last beat is offered. The minimum spacing of repetitions and the longest ``s_ready`` low time are specified, and a descriptor that breaks the spacing is flagged. Plan, "Sequencer", and interface, "Sample link".
+     - ``test=workload`` for the figure, ``test=close`` for the spacing flag
+   * - Transform overflow at full-scale input. At stage 2, a = 32,767 and b = 32,767 - 32,767j with factor 23,170 + 23,170j give (a + bw)/2 = 39,553, which wraps to -25,983.
+     - high
+     - Ingest scaling keeps a tone's magnitude over all its looks below 2^14, and every stage scales by one half with rounding. Plan, "Ingest" and "Transform".
+     - overflow check of the model (``make model``), ``test=fullscale``
+   * - Row S does not fit with 10-um channels and the 14-um row rule. Its 12 macros in six pairs need seven channels. With the 6-um rows removed and 14-um rows kept, the row is 322.6 um wide in a 280-um core.
+     - high
+     - The 14-um rule is dropped for ASAP7, with a tap at both ends of every row segment. Channels are about 12 um, sized by their contents, and the core is recomputed from the first synthesis.
+     - floorplan check in CI (``flow/check_floorplan.py``, channel widths and macro orientation), tap rule of the early sign-off run on the placed design
+   * - No room for hold repair on the SRAM inputs. The macro needs 50 ps of hold at every corner, and a scan flop next to the pin gives 41 to 45 ps at FF after derate. Each of the 1,628 macro inputs misses by 13 to 22 ps and needs about two buffers.
+     - high
+     - Channels hold only the input registers and their hold buffers. Each macro's clock pin sits on its input registers' leaf with a deliberate delay, and 3,300 cells are kept for hold buffers.
+     - hold report at FF on the SRAM inputs, with hold buffers per macro, from the first full pass (not run yet)
+   * - Outline too small for 52% utilization. The macros (15,449 um2) take 39.4% of a 280 x 140 um core and leave 4,935 um2, while the scan flops alone need about 3,645 um2.
+     - medium
+     - The core is sized from the cells at scan-flop area plus the macros at 52%, about 290 x 145 um, and recomputed at the first synthesis.
+     - floorplan check in CI (utilization, aspect ratio, band heights)
+
+Second review
+-------------
+
+Six cases were held open for the plan. Each is now settled in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The command for repetition i+1 went out as soon as the last sample of i was accepted, so the result of i first steered i+2, however long the gap.
+     - high
+     - The command goes out when the previous tracker update and rescan have finished, or at the deadline (start minus switch time), whichever comes first. Interface, "Beam command link".
+     - ``test=close``, with a far-spaced descriptor whose command must reflect the previous update and close ones sent at the deadline
+   * - A control access outlasts a minimum-length ``ctrl_rst_n`` pulse. A tracker read waiting behind a 70-cycle rescan would answer a new register read.
+     - high
+     - After ``ctrl_rst_n`` the slave keeps its readys low until the core has no access in flight. Interface, "Resets".
+     - ``test=ctrl_reset``
+   * - A stalled beam command could switch the beam during reception, and the power would be credited to the wrong beam.
+     - high
+     - An offered command is held until accepted. One accepted after its deadline marks the repetition late and skips its tracker update. The accepted beam becomes the current beam. Interface, "Beam command link".
+     - ``test=late``
+   * - After a core reset in mid-repetition, the sample input could not find the start of the next repetition.
+     - high
+     - The new port ``s_first`` marks the first beat, and beats before it are accepted and discarded. Interface, "Sample link".
+     - ``test=core_reset``, in which the FFT keeps sending the old repetition's tail after the reset
+   * - Reset assertion reached running logic and the neighbours' ports without a synchronizer, so ``beam_valid`` could change inside the RF controller's setup window.
+     - high
+     - Assertion and release both pass the two-flop synchronizer, and the port gates and the reset tree are driven from its last flop. Interface, "Resets".
+     - the reset runs, which check that no handshake completes while the reset is seen, and the crossings check of the sign-off for the structure
+   * - The two clock pins had no allowed skew, so a path between the clocks could fail hold at any frequency in the chip.
+     - medium
+     - The skew between the ``core_clk`` and ``ctrl_clk`` pins is limited to 20 ps, and the constraints add it to the setup and hold uncertainty of every path between the clocks in both directions. Uzhhorod-BSC integration notes, "Clocks".
+     - sign-off timing runs with those constraints (not run yet)
+
+Open runs
+---------
+
+The tables name the test or run that covers each case, not its outcome. Two covering runs
+need a routed design and have not been made yet.
+
+- The hold report at FF on the SRAM inputs will show whether the channels and the 3,300
+  kept cells are enough.
+- The sign-off timing runs will check the 20-ps skew term on the paths between the clocks.
