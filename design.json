@@ -34,7 +34,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": null,
-    "plusargs": ["+test=workload", "+test=combs", "+test=close", "+test=rescan", "+test=fullscale", "+test=backpressure", "+test=late", "+test=core_reset", "+test=ctrl_reset", "+test=both_reset +verilator+rand+reset+2 +verilator+seed+7", "+test=windows"]
+    "plusargs": ["+test=workload", "+test=combs", "+test=close", "+test=rescan", "+test=fullscale", "+test=backpressure", "+test=late", "+test=core_reset", "+test=ctrl_reset", "+test=both_reset +verilator+rand+reset+2 +verilator+seed+7", "+test=windows", "+test=sweep"]
   },
   "spec": "doc/plan.rst",
   "model": "model/bsc_model.py",
