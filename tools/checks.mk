@@ -1,0 +1,39 @@
+# EQUIVALENCE
+# eqcheck refuses a path through a symbolic link and inputs in its working folder, so it runs in
+# the resolved build folder and reads everything from in/ below it.
+EQCHECK    = eqcheck
+REAL_BUILD = $(shell readlink -f $(BUILD))
+EQUIV_DIR  = $(REAL_BUILD)/bsc/equiv
+EQUIV_LIB  = $(REAL_BUILD)/platform/asap7_m7/lib/NLDM
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+EQUIV_LIBERTY = $(foreach vt,LVT RVT SLVT,$(foreach group,AO OA INVBUF SIMPLE SEQ, \
+                  $(wildcard $(EQUIV_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+                $(EQUIV_LIB)/fakeram_256x64.lib
+
+# The reference drops scan_out, which the RTL ties low and the chains drive.
+equiv_reference_command = $(GATESYN) ref --top bsc --lib $(EQUIV_LIB)/fakeram_256x64.lib --remove-port scan_out \
+  --threads $(THREADS) --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
+
+equiv_job_command = sed -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(patsubst %,'%',$(EQUIV_LIBERTY))))|" \
+  -e "s|@HINTS@|$(REAL_BUILD)/bsc/synth/stages|" -e "s|@THREADS@|$(THREADS)|" \
+  $(ROOT)/tools/eqcheck_job.yaml > $(EQUIV_DIR)/job.yaml
+
+equiv_command = cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml
+
+.PHONY: eqcheck
+eqcheck: equiv
+
+# SIMULATION
+# Netlists run from X on the kit's cell models with no specify blocks, so with zero delay.
+POPPY ?= poppy
+
+scan_sim_command = cd $(SCAN_DIR) && $(POPPY) sim -f scan_flush.f --top scan_flush_tb -nospecify --seed 1 --threads 2
+
+xcheck_rtl_command = cd $(ROOT) && $(POPPY) sim $(RTL_FILES) $(MACRO_MODEL) $(XCHECK_BENCH) \
+  --top bsc_xcheck_tb --seed 1 --threads 2
+
+xcheck_netlist_command = cd $(ROOT) && $(POPPY) sim -f $(XCHECK_DIR)/netlist.f $(XCHECK_BENCH) \
+  --top bsc_xcheck_tb -nospecify --seed 1 --threads 2
