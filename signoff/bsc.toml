@@ -37,3 +37,11 @@ reason = "the control port ignores AXI prot and the byte offset addr[1:0]"
 
 [power]
 workload = "test=workload"
+
+# The seven-metal technology of the flow, so that the layout is judged on the stack it was made for.
+[platform]
+lef = ["build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
+       "build/platform/asap7_m7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "build/platform/asap7_m7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+       "build/platform/asap7_m7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+       "build/platform/asap7_m7/lef/fakeram_256x64.lef"]

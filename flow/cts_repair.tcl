@@ -1,0 +1,127 @@
+set block [ord::get_db_block]
+
+# MACRO CLOCKS
+# Each SRAM is clocked by a buffer of its own, fed two levels above the leaf that clocks most of
+# its input registers, so that it sees the edge with them and its 50 ps hold at FF costs few
+# buffers. Hung on that leaf itself, the pin's 25 fF and the wire to the macro corner made it
+# 40 ps late, and the hold cost up to five buffers per input.
+proc driver_input {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set input [[$iterm getInst] findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        return [$input getNet]
+      }
+    }
+  }
+  return $net
+}
+
+set input_registers [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^(.*\.u_sram)\.(req_q|we_q|addr_q\[[0-9]+\]|wdata_q\[[0-9]+\])\$} $name -> wrapper]} {
+    dict lappend input_registers $wrapper $inst
+  }
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set macro_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set macro_buffers {}
+set macro_reach 45.0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set name [string map {\\ {}} [$macro getName]]
+  set wrapper [string range $name 0 [expr {[string last . $name] - 1}]]
+  if {![dict exists $input_registers $wrapper]} {
+    error "cts_repair: no input registers found for $name"
+  }
+  set leaves [dict create]
+  foreach register [dict get $input_registers $wrapper] {
+    dict incr leaves [[[$register findITerm CLK] getNet] getName]
+  }
+  set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
+  set leaf_input [driver_input [$block findNet $leaf]]
+  set branch [driver_input $leaf_input]
+
+  # The buffer stands beside the branch buffer, or at most 45 um short of the clock pin. A longer
+  # wire after it made the macro late again, and a longer branch stub skewed the tree.
+  set clock_pin [$macro findITerm clk]
+  foreach iterm [$leaf_input getITerms] {
+    if {[$iterm isOutputSignal]} { set branch_buffer [$iterm getInst] }
+  }
+  lassign [$branch_buffer getLocation] branch_x branch_y
+  set pin_box [$clock_pin getBBox]
+  set pin_x [$pin_box xMin]
+  set pin_y [$pin_box yMin]
+  set distance [expr {abs($branch_x - $pin_x) + abs($branch_y - $pin_y)}]
+  set share [expr {min(1.0, $macro_reach * $dbu / max($distance, 1))}]
+  set x [expr {int($pin_x + $share * ($branch_x - $pin_x))}]
+  set y [expr {int($pin_y + $share * ($branch_y - $pin_y))}]
+
+  set buffer_name "[string map {. _ [ _ ] {}} $wrapper]_clock_buffer"
+  set buffer [odb::dbInst_create $block $macro_buffer_master $buffer_name]
+  set net [odb::dbNet_create $block "${buffer_name}_out"]
+  $net setSigType CLOCK
+  $clock_pin connect $net
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend macro_buffers $buffer_name
+  puts "cts_repair: $name from [$branch getName], above $leaf ([dict get $leaves $leaf] of [llength [dict get $input_registers $wrapper]] input registers)"
+}
+set_dont_touch [get_cells $macro_buffers]
+
+# CONSTRAINTS AFTER THE TREE
+# Port delays now count from the mean arrival at the registers.
+set ::clock_tree_built 1
+source $::env(BSC_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# CONTROL CLOCK DELAY
+# The ctrl_clk tree is two levels shallower than core_clk's, and paths between the clocks are
+# timed as synchronous. Buffers ahead of it bring its mean latency at SS up to core_clk's, to
+# spare hold buffers on every crossing. Each buffer adds about 25 ps at SS, so the chain stops
+# within half of that.
+set target [mean_clock_arrival core_clk slow]
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set port [$block findBTerm ctrl_clk]
+set port_net [$port getNet]
+set port_box [[lindex [$port getBPins] 0] getBBox]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set x [$port_box xMin]
+set y [expr {[[$block getCoreArea] yMax] - 2 * $row_height}]
+
+set stages 0
+set latency [mean_clock_arrival ctrl_clk slow]
+while {$target - $latency > 12.5} {
+  if {$stages == 12} {
+    error "cts_repair: ctrl_clk is still [format %.1f [expr {$target - $latency}]] ps early after $stages buffers"
+  }
+  set buffer [odb::dbInst_create $block $delay_master "ctrl_clk_delay_$stages"]
+  set net [odb::dbNet_create $block "ctrl_clk_delay_$stages"]
+  $net setSigType CLOCK
+  foreach load [$port_net getITerms] {
+    $load disconnect
+    $load connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x [expr {$y - $stages * $row_height}]
+  $buffer setPlacementStatus PLACED
+  incr stages
+  estimate_parasitics -placement
+  set latency [mean_clock_arrival ctrl_clk slow]
+}
+if {$stages} {
+  set_dont_touch [get_cells ctrl_clk_delay_*]
+}
+puts [format "cts_repair: %d buffers ahead of ctrl_clk, mean latency %.1f ps against %.1f ps for core_clk" \
+  $stages $latency $target]
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose

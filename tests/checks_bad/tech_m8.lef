@@ -1,0 +1,47 @@
+VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+
+UNITS
+  DATABASE MICRONS 1000 ;
+END UNITS
+
+LAYER M6
+  TYPE ROUTING ;
+  DIRECTION HORIZONTAL ;
+  PITCH 0.064 ;
+  WIDTH 0.032 ;
+END M6
+
+LAYER V6
+  TYPE CUT ;
+END V6
+
+LAYER M7
+  TYPE ROUTING ;
+  DIRECTION VERTICAL ;
+  PITCH 0.064 ;
+  WIDTH 0.032 ;
+END M7
+
+LAYER V7
+  TYPE CUT ;
+END V7
+
+LAYER M8
+  TYPE ROUTING ;
+  DIRECTION HORIZONTAL ;
+  PITCH 0.080 ;
+  WIDTH 0.040 ;
+END M8
+
+VIA VIA78 DEFAULT
+  LAYER M7 ;
+    RECT -0.016 -0.016 0.016 0.016 ;
+  LAYER V7 ;
+    RECT -0.016 -0.016 0.016 0.016 ;
+  LAYER M8 ;
+    RECT -0.020 -0.020 0.020 0.020 ;
+END VIA78
+
+END LIBRARY
