@@ -101,7 +101,7 @@ while {$target - $latency > 12.5} {
     error "cts_repair: ctrl_clk is still [format %.1f [expr {$target - $latency}]] ps early after $stages buffers"
   }
   set buffer [odb::dbInst_create $block $delay_master "ctrl_clk_delay_$stages"]
-  set net [odb::dbNet_create $block "ctrl_clk_delay_$stages"]
+  set net [odb::dbNet_create $block "ctrl_clk_delayed_$stages"]
   $net setSigType CLOCK
   foreach load [$port_net getITerms] {
     $load disconnect
