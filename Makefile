@@ -48,10 +48,14 @@ $(SYNTH_DIR)/bsc.v: $(PLATFORM_DIR)/.done $(RTL_FILES) $(SYNTH_SDC) constraints/
 	cat $(SYNTH_DIR)/cells_by_unit.txt
 
 # FLOORPLAN
+# The outline is frozen at RTL freeze: 549 rows give a core of 300.78 x 148.23 um and a die of
+# 305.10 x 152.55 um. With OUTLINE_ROWS empty the script sizes the core from the netlist at 52%.
+OUTLINE_ROWS ?= 549
+
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 
 $(FLOORPLAN_DIR)/floorplan.mk: $(SYNTH_DIR)/bsc.v flow/floorplan.py flow/netlist_cells.py
-	$(PYTHON) flow/floorplan.py --netlist $< $(addprefix --lef ,$(CELL_LEFS)) --out $(FLOORPLAN_DIR)
+	$(PYTHON) flow/floorplan.py --netlist $< $(addprefix --lef ,$(CELL_LEFS)) $(if $(OUTLINE_ROWS),--rows $(OUTLINE_ROWS)) --out $(FLOORPLAN_DIR)
 
 $(ORFS_RESULTS)/2_floorplan.odb: $(FLOORPLAN_DIR)/floorplan.mk $(SYNTH_DIR)/bsc.v $(FLOW_SDC) $(SYNTH_SDC) \
                                  flow/config.mk flow/pins.tcl flow/pin_order.txt flow/tapcell.tcl flow/pdn.tcl \

@@ -57,7 +57,7 @@ First review
    * - No room for hold repair on the SRAM inputs. The macro needs 50 ps of hold at every corner, and a scan flop next to the pin gives 41 to 45 ps at FF after derate. Each of the 1,628 macro inputs misses by 13 to 22 ps and needs about two buffers.
      - high
      - Channels hold only the input registers and their hold buffers. Each macro's clock pin sits on its input registers' leaf with a deliberate delay, and 3,300 cells are kept for hold buffers.
-     - hold report at FF on the SRAM inputs, with hold buffers per macro, from the first full pass (not run yet)
+     - hold report at FF on the SRAM inputs, with hold buffers per macro (run r04)
    * - Outline too small for 52% utilization. The macros (15,449 um2) take 39.4% of a 280 x 140 um core and leave 4,935 um2, while the scan flops alone need about 3,645 um2.
      - medium
      - The core is sized from the cells at scan-flop area plus the macros at 52%, about 290 x 145 um, and recomputed at the first synthesis.
@@ -66,7 +66,8 @@ First review
 Second review
 -------------
 
-Six cases were held open for the plan. Each is now settled in the specification.
+A second reading of the plan found six more cases. Each held for the plan as it stood, and each
+is now settled in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +80,7 @@ Six cases were held open for the plan. Each is now settled in the specification.
    * - The command for repetition i+1 went out as soon as the last sample of i was accepted, so the result of i first steered i+2, however long the gap.
      - high
      - The command goes out when the previous tracker update and rescan have finished, or at the deadline (start minus switch time), whichever comes first. Interface, "Beam command link".
-     - ``test=close``, with a far-spaced descriptor whose command must reflect the previous update and close ones sent at the deadline
+     - ``test=close``, with a far-spaced descriptor whose command must reflect the previous update and close ones sent at the deadline; ``test=sweep`` checks deadline commands to the cycle
    * - A control access outlasts a minimum-length ``ctrl_rst_n`` pulse. A tracker read waiting behind a 70-cycle rescan would answer a new register read.
      - high
      - After ``ctrl_rst_n`` the slave keeps its readys low until the core has no access in flight. Interface, "Resets".
@@ -99,14 +100,33 @@ Six cases were held open for the plan. Each is now settled in the specification.
    * - The two clock pins had no allowed skew, so a path between the clocks could fail hold at any frequency in the chip.
      - medium
      - The skew between the ``core_clk`` and ``ctrl_clk`` pins is limited to 20 ps, and the constraints add it to the setup and hold uncertainty of every path between the clocks in both directions. Uzhhorod-BSC integration notes, "Clocks".
-     - sign-off timing runs with those constraints (not run yet)
+     - sign-off timing runs with those constraints (run r05)
 
-Open runs
----------
+Later findings
+--------------
 
-The tables name the test or run that covers each case, not its outcome. Two covering runs
-need a routed design and have not been made yet.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
 
-- The hold report at FF on the SRAM inputs will show whether the channels and the 3,300
-  kept cells are enough.
-- The sign-off timing runs will check the 20-ps skew term on the paths between the clocks.
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A descriptor whose start lies before the previous repetition's last beat was not flagged, because the scheduler compared the difference as unsigned.
+     - medium
+     - The difference is taken as signed, so a negative one breaks the spacing. Interface, "Sample link".
+     - ``test=sweep`` (a start 0x10000 cycles in the past gets the spacing, hold and late flags)
+
+Covering runs
+-------------
+
+The tables name the test or run that covers each case. The bench runs pass (run r05's
+sign-off bench check). The two runs that needed a routed design were made in runs r04 and r05:
+
+- Hold at FF on the SRAM inputs is met on all 22 macros, worst +16.2 ps, with 1,315 hold
+  buffers on the 1,628 inputs (0.81 per input, 4 to 121 per macro), well inside the 3,300
+  cells kept. The macro clock is driven from its own buffer instead of the delayed leaf
+  (plan, "Clock tree").
+- The sign-off timing with 55 ps of setup and 28 ps of hold uncertainty between the clocks
+  passes in both modes at every corner, worst hold +6.1 ps.

@@ -14,8 +14,9 @@ Placement and pins
 The outline is a 2:1 rectangle, placed with its long edge to the north. All 295 pins are
 on the north edge on M5, in the order of the FFT neighbour, from west to east as in the
 table. The order is held in ``flow/pin_order.txt``, and the LEF abstract follows it. The
-outline figures come from the placed design, so width, height and pin span are set at RTL
-freeze.
+outline was fixed at RTL freeze: the die is 305.10 x 152.55 um and the core 300.78 x
+148.23 um. The pins sit on M5 tracks at a 1.008 um pitch across the core width, bit 0 of each
+bus to the west.
 
 =====================  ==========================================  ====
 group, west to east    ports                                       pins

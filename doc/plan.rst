@@ -342,9 +342,18 @@ Clock tree
 The clock pins sit near the middle of the north edge, between the report and control pin
 groups, so the root buffer is placed there and the tree spreads south and to both sides.
 Tree wires are estimated on M5 (19 ohm/um against the platform's 51 ohm/um default), with
-LVT buffers. Each macro's clock pin is taken off the macro tree and hung on the leaf that
-clocks its input registers, with a deliberate delay after it, so that the macro's 50 ps
-hold needs at most one buffer per input.
+LVT buffers. The tree is built without its non-default spacing rule, which the signal
+routing needs more.
+
+- Each macro's clock pin is taken off the tree before it is built and afterwards driven by
+  a BUFx12 of its own, fed from the branch two levels above the leaf of the macro's input
+  registers and placed within 45 um of the pin. Hung straight on that leaf, the macro was
+  clocked about 40 ps after its registers at FF and hold repair wanted 4,682 buffers (run
+  r04). With its own buffer, hold at FF on the macro inputs is met with 0.81 buffers per
+  input.
+- The ``ctrl_clk`` tree is far smaller than the ``core_clk`` tree, so BUFx4 stages are added
+  at its root until the two mean latencies at SS agree within half a stage. Without them the
+  paths between the clocks missed hold by 85 ps at SS.
 
 Floorplan
 ---------
@@ -385,8 +394,13 @@ From the south:
      - the rest, about 23 um
      - ingest under the sample pins, report builder under the report pins, clock root, AXI slave and register file under the control pins, scheduler under the beam pins
 
-Row S holds 12 macros in 6 pairs, 6 x 33.44 = 200.6 um, and 7 channels, so a 290-um core
-leaves channels of 12.8 um. Row M holds 10 macros in 5 pairs and its channels are wider.
+Row S holds 12 macros in 6 pairs, 6 x 33.44 = 200.6 um, and 7 channels. The first synthesis
+(run r01) gave 7,682 um2 of cells at scan-flop area, so 52% needs a core of 44,484 um2. At
+2:1 in whole rows of 0.27 um this is a core of 300.78 x 148.23 um and a die of
+305.10 x 152.55 um, which leaves row S channels of 14.1 to 14.6 um. Row M holds 10 macros in
+5 pairs above row S pairs 0, 1, 4 and 5, with the twiddle pair in the centre and a 38.3-um
+gap on each side of it for the engines' wiring. The middle band came out at 36.9 um and the
+north band at 21.3 um, split by the cell area of the units they hold (run r02).
 ASAP7's tap rule puts a tap at both ends of every row segment, so short rows in the
 channels are legal, and every cell stays within 30 um of a tap.
 
@@ -397,11 +411,12 @@ and ``core_rst_n``, ``ctrl_*``, ``beam_*``, ``scan_*``. The order is held in one
 Power grid
 ~~~~~~~~~~
 
-M1 and M2 rails follow the rows. M5 straps cross the logic and every macro, where they join
-the macro's M4 stripes. M6 and M7 carry the block's straps in pairs of VDD and VSS, and the
-M7 straps are the block's supply pins. A strap of width ``w`` on a layer of pitch ``p``
-blocks ``(w + p) / p`` tracks, so a VDD and VSS pair every ``P`` um uses
-``2 (w + p) / P`` of the layer's tracks.
+M1 and M2 rails follow the rows. M5 straps (0.12 um every 5.4 um) cross the logic, and
+denser M5 straps (every 2.7 um) cross every macro, where they join the macro's M4 stripes.
+M6 and M7 carry the block's straps in pairs of VDD and VSS, and the M7 straps are the
+block's supply pins. A strap of width ``w`` on a layer of track pitch ``p`` blocks the
+tracks whose centres lie within ``(w + p) / 2`` of its centre, about ``(w + p) / p`` tracks,
+so a VDD and VSS pair every ``P`` um uses about ``2 (w + p) / P`` of the layer's tracks.
 
 .. list-table::
    :header-rows: 1
@@ -415,18 +430,31 @@ blocks ``(w + p) / p`` tracks, so a VDD and VSS pair every ``P`` um uses
    * - M6
      - 0.064 um
      - 0.288 um
-     - 6.0 um
-     - 11.7%
+     - 7.56 um
+     - 9.0%
      - 15%
    * - M7
      - 0.064 um
      - 0.544 um
-     - 10.0 um
-     - 12.2%
+     - 11.52 um
+     - 9.5%
      - 25%
+
+The shares are those that ``flow/check_grid.py`` measured on the placed design of run r02's
+flow (``make checks``). The straps leave over 90% of M6 and M7 to the wide buses and the
+butterfly-to-bank paths.
 
 Static IR drop is judged at the typical corner on the workload, with 1.5 mW added for each
 SRAM macro, against 3% of the supply per rail.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit e3f011e. The outline is fixed there at 549 rows: a core of
+300.78 x 148.23 um and a die of 305.10 x 152.55 um, which the cells at scan-flop area and the
+macros fill to 51.9% at the floorplan (run r02's derivation on that netlist). The Makefile
+holds the row count, so later netlists no longer move the outline. A later RTL change needs a
+reason from a report, a review or a failing test, named in its commit message.
 
 Timing plan
 -----------

@@ -35,19 +35,19 @@ def snap_down(value, grid):
     return math.floor(value / grid + 1e-9) * grid
 
 
-def derive(units, macros):
+def derive(units, macros, frozen_rows=None):
     cell_area = sum(unit["scan_area"] for unit in units.values())
     macro_area = sum(width * height for _, _, width, height in macros)
     core_target = (cell_area + macro_area) / UTILIZATION
 
     # Die height is whole rows plus both margins, and die width twice that, so the
     # core width is a whole number of sites.
-    rows = 1
+    rows = frozen_rows or 1
     while True:
         core_height = rows * ROW
         die_height = core_height + 2 * MARGIN
         core_width = ASPECT * die_height - 2 * MARGIN
-        if core_width * core_height >= core_target:
+        if frozen_rows or core_width * core_height >= core_target:
             break
         rows += 1
     die_width = ASPECT * die_height
@@ -217,6 +217,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--rows", type=int, help="row count of a frozen outline")
     args = parser.parse_args()
 
     units, macros = netlist_cells.summarize(args.netlist, args.lef)
@@ -225,7 +226,7 @@ def main():
         sys.exit(f"floorplan: expected {len(ROW_S) + len(ROW_M)} {MACRO_MASTER}, found {len(macros)} of {sorted(masters)}")
     macro_width, macro_height = macros[0][2], macros[0][3]
 
-    outline = derive(units, macros)
+    outline = derive(units, macros, args.rows)
     slots, channels, bands, fences = stack(outline, units, macro_width, macro_height)
 
     os.makedirs(args.out, exist_ok=True)
