@@ -1,6 +1,8 @@
 # SYNTHESIS
 GATESYN = gatesyn
 
+synth_version = $(shell $(GATESYN) --version)
+
 synth_command = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) $(GATESYN) $(ROOT)/tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES)
 
 # LAYOUT
@@ -17,5 +19,12 @@ orfs_command = $(MAKE) -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(THREADS) \
   -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
+# The results that a stage starts from are taken as current, so that the flow never redoes an
+# earlier stage whose output the stamps found unchanged.
+orfs_current = $(foreach suffix,odb sdc,-o $(ORFS_RESULTS)/$(1).$(suffix))
+
 # Sessions on a saved step: the layout tool reads its own database, and DEF goes out.
 layout_session = $(LAYPNR) -threads $(THREADS) -exit
+
+# Stamps record the version, so that a new release redoes the stages it runs.
+layout_version = $(shell $(LAYPNR) --version)
