@@ -21,9 +21,40 @@ CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220
 
 include $(ROOT)/tools/tools.mk
 
-.PHONY: all model platform synth floorplan place cts route final ci signoff clean
+.PHONY: all model platform synth floorplan place cts route final handoff ci signoff clean
 
 all: place
+
+# CONTENT STAMPS
+# Each stage waits on a stamp that holds its settings and the hashes of its inputs, and the
+# stamp is rewritten only when that text changes, so a checkout or a touch redoes nothing. The
+# stamp is written while make expands its recipe, so that make -n and -q bring stamps up to
+# date too and print nothing for them. Files given as the second argument are hashed without
+# being prerequisites, and a missing file is left out of the text.
+#
+# make -n and -q cannot know whether a stage will write the same output again, so there a
+# stage counts as due when the one before it is (see DRY RUN). The stage's target, the third
+# argument, is touched when the stage before it was redone and its stamp stayed the same, so
+# that a dry run takes it as current.
+STAMP_DIR := $(BUILD)/stamps
+DRY_RUN   := $(findstring n,$(firstword -$(MAKEFLAGS)))$(findstring q,$(firstword -$(MAKEFLAGS)))
+
+define write_stamp
+$(shell mkdir -p $(STAMP_DIR) && \
+  { printf '%s\n' '$(strip $(1))'; cd $(ROOT) && \
+    sha256sum $(patsubst $(ROOT)/%,%,$(filter-out FORCE,$^) $(2)) 2>/dev/null; } > $@.new; \
+  if cmp -s $@.new $@; then \
+    rm $@.new; $(if $(3),$(if $(DRY_RUN),,[ -e $(3) ] && [ $(3) -ot $< ] && touch $(3);)) \
+  else mv $@.new $@; fi)
+endef
+
+FORCE:
+
+# Stages of the layout read the constraints, the platform and the flow settings at every step.
+LAYOUT_INPUTS   = $(PLATFORM_DIR)/.done flow/config.mk $(FLOW_SDC) $(SYNTH_SDC) constraints/bsc_ports.tcl
+LAYOUT_SETTINGS = $(layout_version) flow $(FLOW_HOME)
+
+.DELETE_ON_ERROR:
 
 # MODEL
 model:
@@ -33,14 +64,22 @@ model:
 # PLATFORM
 platform: $(PLATFORM_DIR)/.done
 
-$(PLATFORM_DIR)/.done: flow/make_platform.py
+# The platform's own stamp lists the hash of every file in it, so the synthesis stamp changes
+# only when the platform's content does.
+$(STAMP_DIR)/platform: flow/make_platform.py FORCE
+	+$(call write_stamp,flow $(FLOW_HOME))
+
+$(PLATFORM_DIR)/.done: $(STAMP_DIR)/platform
 	$(PYTHON) flow/make_platform.py --out $(PLATFORM_DIR)
-	touch $@
+	cd $(PLATFORM_DIR) && find . -type f ! -name .done | LC_ALL=C sort | xargs sha256sum > .done
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/bsc.v
 
-$(SYNTH_DIR)/bsc.v: $(PLATFORM_DIR)/.done $(RTL_FILES) $(SYNTH_SDC) constraints/bsc_ports.tcl tools/synth.tcl
+$(STAMP_DIR)/synth: $(PLATFORM_DIR)/.done $(RTL_FILES) $(SYNTH_SDC) constraints/bsc_ports.tcl tools/synth.tcl FORCE
+	+$(call write_stamp,$(synth_version),,$(SYNTH_DIR)/bsc.v)
+
+$(SYNTH_DIR)/bsc.v: $(STAMP_DIR)/synth
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	$(synth_command) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
@@ -54,13 +93,21 @@ OUTLINE_ROWS ?= 549
 
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 
-$(FLOORPLAN_DIR)/floorplan.mk: $(SYNTH_DIR)/bsc.v flow/floorplan.py flow/netlist_cells.py
-	$(PYTHON) flow/floorplan.py --netlist $< $(addprefix --lef ,$(CELL_LEFS)) $(if $(OUTLINE_ROWS),--rows $(OUTLINE_ROWS)) --out $(FLOORPLAN_DIR)
+$(STAMP_DIR)/outline: $(SYNTH_DIR)/bsc.v flow/floorplan.py flow/netlist_cells.py $(PLATFORM_DIR)/.done FORCE
+	+$(call write_stamp,rows $(OUTLINE_ROWS),,$(FLOORPLAN_DIR)/floorplan.mk)
 
-$(ORFS_RESULTS)/2_floorplan.odb: $(FLOORPLAN_DIR)/floorplan.mk $(SYNTH_DIR)/bsc.v $(FLOW_SDC) $(SYNTH_SDC) \
-                                 flow/config.mk flow/pins.tcl flow/pin_order.txt flow/tapcell.tcl flow/pdn.tcl \
-                                 $(wildcard flow/scan_swap.tcl)
-	rm -rf $(BUILD)/bsc/orfs
+$(FLOORPLAN_DIR)/floorplan.mk: $(STAMP_DIR)/outline
+	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_DIR)/bsc.v $(addprefix --lef ,$(CELL_LEFS)) $(if $(OUTLINE_ROWS),--rows $(OUTLINE_ROWS)) --out $(FLOORPLAN_DIR)
+
+$(STAMP_DIR)/floorplan: $(FLOORPLAN_DIR)/floorplan.mk $(SYNTH_DIR)/bsc.v $(FLOW_SDC) $(SYNTH_SDC) \
+                        flow/config.mk flow/pins.tcl flow/pin_order.txt flow/tapcell.tcl flow/pdn.tcl \
+                        $(wildcard flow/scan_swap.tcl) $(LAYOUT_INPUTS) FORCE
+	+$(call write_stamp,$(LAYOUT_SETTINGS),$(FLOORPLAN_DIR)/macros.tcl,$(ORFS_RESULTS)/2_floorplan.odb)
+
+# Only the floorplan's own results are cleared. Later stages keep theirs until they are redone,
+# and each stage's call marks the results that it starts from as current.
+$(ORFS_RESULTS)/2_floorplan.odb: $(STAMP_DIR)/floorplan
+	rm -f $(ORFS_RESULTS)/1_* $(ORFS_RESULTS)/2_*
 	mkdir -p $(ORFS_RESULTS)
 	cp -p $(SYNTH_DIR)/bsc.v $(ORFS_RESULTS)/1_2_yosys.v
 	echo 'source $(FLOW_SDC)' > $(ORFS_RESULTS)/1_2_yosys.sdc
@@ -69,11 +116,14 @@ $(ORFS_RESULTS)/2_floorplan.odb: $(FLOORPLAN_DIR)/floorplan.mk $(SYNTH_DIR)/bsc.
 # PLACEMENT
 place: $(PLACE_DIR)/bsc.def
 
-$(PLACE_DIR)/bsc.def: $(ORFS_RESULTS)/2_floorplan.odb $(wildcard flow/scan_stitch.tcl) flow/first_place.tcl flow/release_fences.tcl flow/export_def.tcl \
-                      flow/read_placed.tcl flow/report_placed.tcl flow/save_image.tcl
+$(STAMP_DIR)/place: $(ORFS_RESULTS)/2_floorplan.odb $(wildcard flow/scan_stitch.tcl) flow/first_place.tcl flow/release_fences.tcl flow/export_def.tcl \
+                    flow/read_placed.tcl flow/report_placed.tcl flow/save_image.tcl $(LAYOUT_INPUTS) FORCE
+	+$(call write_stamp,$(LAYOUT_SETTINGS),,$(PLACE_DIR)/bsc.def)
+
+$(PLACE_DIR)/bsc.def: $(STAMP_DIR)/place
 	rm -f $(ORFS_RESULTS)/3_*
 	mkdir -p $(PLACE_DIR)
-	$(orfs_command) place
+	$(orfs_command) $(call orfs_current,2_floorplan) place
 	ODB=$(ORFS_RESULTS)/3_place.odb DEF=$@ NETLIST=$(PLACE_DIR)/bsc.v $(layout_session) flow/export_def.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$@ SDC=$(SYNTH_SDC) \
 	  openroad -threads $(THREADS) -exit flow/report_placed.tcl > $(PLACE_DIR)/timing.rpt 2>&1 \
@@ -84,11 +134,14 @@ $(PLACE_DIR)/bsc.def: $(ORFS_RESULTS)/2_floorplan.odb $(wildcard flow/scan_stitc
 # CLOCK TREE
 cts: $(CTS_DIR)/bsc.def
 
-$(CTS_DIR)/bsc.def: $(PLACE_DIR)/bsc.def flow/macro_clocks_off.tcl flow/cts_repair.tcl \
-                    flow/read_layout.tcl flow/report_layout.tcl
+$(STAMP_DIR)/cts: $(PLACE_DIR)/bsc.def flow/macro_clocks_off.tcl flow/cts_repair.tcl \
+                  flow/read_layout.tcl flow/report_layout.tcl flow/export_def.tcl $(LAYOUT_INPUTS) FORCE
+	+$(call write_stamp,$(LAYOUT_SETTINGS),,$(CTS_DIR)/bsc.def)
+
+$(CTS_DIR)/bsc.def: $(STAMP_DIR)/cts
 	rm -f $(ORFS_RESULTS)/4_*
 	mkdir -p $(CTS_DIR)
-	$(orfs_command) cts
+	$(orfs_command) $(call orfs_current,3_place) cts
 	ODB=$(ORFS_RESULTS)/4_cts.odb DEF=$@ NETLIST=$(CTS_DIR)/bsc.v $(layout_session) flow/export_def.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$@ SDC=$(FLOW_SDC) PARASITICS=placement \
 	  openroad -threads $(THREADS) -exit flow/report_layout.tcl > $(CTS_DIR)/timing.rpt 2>&1 \
@@ -98,11 +151,15 @@ $(CTS_DIR)/bsc.def: $(PLACE_DIR)/bsc.def flow/macro_clocks_off.tcl flow/cts_repa
 # Global routing runs on its own first, so that an overflow stops the flow before detailed routing.
 route: $(ROUTE_DIR)/bsc.def
 
-$(ROUTE_DIR)/bsc.def: $(CTS_DIR)/bsc.def flow/global_route_layers.tcl
+$(STAMP_DIR)/route: $(CTS_DIR)/bsc.def flow/global_route_layers.tcl \
+                    flow/read_layout.tcl flow/report_layout.tcl flow/export_def.tcl $(LAYOUT_INPUTS) FORCE
+	+$(call write_stamp,$(LAYOUT_SETTINGS),,$(ROUTE_DIR)/bsc.def)
+
+$(ROUTE_DIR)/bsc.def: $(STAMP_DIR)/route
 	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/route.guide
 	mkdir -p $(ROUTE_DIR)
-	$(orfs_command) grt
-	$(orfs_command) route
+	$(orfs_command) $(call orfs_current,4_cts) grt
+	$(orfs_command) $(call orfs_current,4_cts) route
 	ODB=$(ORFS_RESULTS)/5_route.odb DEF=$@ NETLIST=$(ROUTE_DIR)/bsc.v $(layout_session) flow/export_def.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$@ SDC=$(FLOW_SDC) PARASITICS=extracted SPEF=$(ROUTE_DIR)/bsc.spef \
 	  openroad -threads $(THREADS) -exit flow/report_layout.tcl > $(ROUTE_DIR)/timing.rpt 2>&1 \
@@ -111,10 +168,14 @@ $(ROUTE_DIR)/bsc.def: $(CTS_DIR)/bsc.def flow/global_route_layers.tcl
 # FINAL
 final: $(FINAL_DIR)/bsc.gds
 
-$(FINAL_DIR)/bsc.gds: $(ROUTE_DIR)/bsc.def flow/final_image.tcl
+$(STAMP_DIR)/final: $(ROUTE_DIR)/bsc.def flow/final_image.tcl flow/read_placed.tcl \
+                    flow/read_layout.tcl flow/report_layout.tcl $(LAYOUT_INPUTS) FORCE
+	+$(call write_stamp,$(LAYOUT_SETTINGS),,$(FINAL_DIR)/bsc.gds)
+
+$(FINAL_DIR)/bsc.gds: $(STAMP_DIR)/final
 	rm -f $(ORFS_RESULTS)/6_*
 	mkdir -p $(FINAL_DIR)
-	$(orfs_command) finish
+	$(orfs_command) $(call orfs_current,5_route) finish
 	cp $(ORFS_RESULTS)/6_final.def $(FINAL_DIR)/bsc.def
 	cp $(ORFS_RESULTS)/6_final.v $(FINAL_DIR)/bsc.v
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_DIR)/bsc.def SDC=$(FLOW_SDC) PARASITICS=extracted SPEF=$(FINAL_DIR)/bsc.spef \
@@ -258,6 +319,71 @@ signoff: final
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FINAL_DIR)/bsc.v
 	$(MAKE) --no-print-directory checks
 	$(PYTHON) flow/check_floorplan.py --def $(FINAL_DIR)/bsc.def
+
+# HAND-OFF
+# Views of the final layout for the top level. Each timing view comes from a session with its
+# corner alone, and from a copy of the functional SDC without set_driving_cell, which the model
+# would count into every arc. ASAP7 has one set of extraction rules, so the one SPEF of the
+# final layout serves every corner. The IR report is taken from the sign-off run on this GDS.
+# The folder is put together aside and moved into place last, so that it is never left half
+# written.
+HANDOFF_DIR  = $(BUILD)/bsc/handoff
+HANDOFF_WORK = $(BUILD)/bsc/handoff_work
+SIGNOFF_IR   = $(SIGNOFF_OUT)/ir
+HANDOFF_SDC  = $(SYNTH_SDC) constraints/bsc_shift.sdc constraints/bsc_ports.tcl
+VIEW_CORNERS = SS TT FF
+
+handoff: $(HANDOFF_DIR)/SHA256SUMS
+
+$(STAMP_DIR)/handoff: $(FINAL_DIR)/bsc.gds $(HANDOFF_SDC) flow/pin_order.txt flow/make_platform.py \
+                      flow/write_timing_view.tcl flow/write_abstract.tcl flow/check_abstract.tcl \
+                      flow/check_timing_views.tcl flow/ir_readme.py signoff/bsc.toml signoff/bsc.limits.toml \
+                      $(PLATFORM_DIR)/.done FORCE
+	+$(call write_stamp,$(layout_version),$(addprefix $(FINAL_DIR)/bsc.,def v spef) $(SIGNOFF_OUT)/report.json \
+	  $(shell find $(SIGNOFF_IR) -type f 2>/dev/null | LC_ALL=C sort),$(HANDOFF_DIR)/SHA256SUMS)
+
+$(HANDOFF_DIR)/SHA256SUMS: $(STAMP_DIR)/handoff
+	@test -d $(SIGNOFF_IR) || { echo "handoff: no IR report in $(SIGNOFF_IR), so run the sign-off on this layout first" >&2; exit 1; }
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_WORK)/out
+	cp $(FINAL_DIR)/bsc.gds $(FINAL_DIR)/bsc.def $(FINAL_DIR)/bsc.v $(FINAL_DIR)/bsc.spef $(HANDOFF_WORK)/out/
+	cp $(HANDOFF_SDC) flow/pin_order.txt flow/make_platform.py $(HANDOFF_WORK)/out/
+	cp -r $(SIGNOFF_IR) $(HANDOFF_WORK)/out/ir
+	$(PYTHON) flow/ir_readme.py --report $(SIGNOFF_OUT)/report.json --config signoff/bsc.toml \
+	  --handoff $(HANDOFF_WORK)/out --out $(HANDOFF_WORK)/out/ir/README.txt
+	grep -v -E '^[[:space:]]*set_driving_cell' $(SYNTH_SDC) > $(HANDOFF_WORK)/bsc_func.sdc
+	cp constraints/bsc_ports.tcl $(HANDOFF_WORK)/
+	for corner in $(VIEW_CORNERS); do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner DEF=$(FINAL_DIR)/bsc.def SPEF=$(FINAL_DIR)/bsc.spef \
+	    SDC=$(HANDOFF_WORK)/bsc_func.sdc LIB=$(HANDOFF_WORK)/out/bsc_$$corner.lib \
+	    $(layout_session) flow/write_timing_view.tcl > $(HANDOFF_WORK)/timing_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/timing_$$corner.log; exit 1; }; \
+	done
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_DIR)/bsc.def LEF=$(HANDOFF_WORK)/out/bsc.lef \
+	  $(layout_session) flow/write_abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/abstract.log; exit 1)
+	PLATFORM_DIR=$(PLATFORM_DIR) LEF=$(HANDOFF_WORK)/out/bsc.lef PIN_ORDER=flow/pin_order.txt \
+	  openroad -exit flow/check_abstract.tcl > $(HANDOFF_WORK)/check_abstract.log 2>&1 \
+	  || (grep -E "^(FAIL|abstract)" $(HANDOFF_WORK)/check_abstract.log; tail -3 $(HANDOFF_WORK)/check_abstract.log; exit 1)
+	LIBS="$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_WORK)/out/bsc_$(corner).lib)" PIN_ORDER=flow/pin_order.txt \
+	  sta -no_splash -exit flow/check_timing_views.tcl > $(HANDOFF_WORK)/check_timing_views.log 2>&1 \
+	  || (grep -E "^(FAIL|timing view)" $(HANDOFF_WORK)/check_timing_views.log; tail -3 $(HANDOFF_WORK)/check_timing_views.log; exit 1)
+	grep -h -E "^(PASS|abstract|timing view)" $(HANDOFF_WORK)/check_abstract.log $(HANDOFF_WORK)/check_timing_views.log
+	cd $(HANDOFF_WORK)/out && find . -type f | LC_ALL=C sort | xargs sha256sum > ../SHA256SUMS
+	mv $(HANDOFF_WORK)/SHA256SUMS $(HANDOFF_WORK)/out/
+	mv $(HANDOFF_WORK)/out $(HANDOFF_DIR)
+
+# DRY RUN
+ifneq ($(DRY_RUN),)
+$(SYNTH_DIR)/bsc.v: $(PLATFORM_DIR)/.done
+$(FLOORPLAN_DIR)/floorplan.mk: $(SYNTH_DIR)/bsc.v
+$(ORFS_RESULTS)/2_floorplan.odb: $(FLOORPLAN_DIR)/floorplan.mk $(SYNTH_DIR)/bsc.v
+$(PLACE_DIR)/bsc.def: $(ORFS_RESULTS)/2_floorplan.odb
+$(CTS_DIR)/bsc.def: $(PLACE_DIR)/bsc.def
+$(ROUTE_DIR)/bsc.def: $(CTS_DIR)/bsc.def
+$(FINAL_DIR)/bsc.gds: $(ROUTE_DIR)/bsc.def
+$(HANDOFF_DIR)/SHA256SUMS: $(FINAL_DIR)/bsc.gds
+endif
 
 include $(ROOT)/tools/checks.mk
 

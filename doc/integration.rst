@@ -127,5 +127,11 @@ technology    ``flow/make_platform.py``, which builds the seven-layer ASAP7 setu
 IR report     static drop per rail, with its assumption of 1.5 mW per SRAM macro
 ============  ===========================================================================
 
-The views are built by the Makefile's hand-off target (``make handoff``) once the routed
-design exists. That target has not been written yet.
+``make handoff`` builds the views from the final layout into ``build/bsc/handoff/`` and
+lists them in ``SHA256SUMS``: the GDS, DEF, netlist and SPEF (one file, since ASAP7 has one
+set of extraction rules), the LEF abstract with the pins in pin order on M5 and the supply
+straps on M7, Liberty views at SS, TT and FF (functional mode, each written in a session of
+its own from the constraints without the driving cell), both SDC files, the pin order, the
+seven-metal technology script, and the IR report of the sign-off run with a note of its
+1.5 mW per SRAM assumption. The target refuses to run when the sign-off report was made on
+another GDS or DEF.

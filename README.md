@@ -48,7 +48,8 @@ survive, each argued in `runs/r03-mutants.rst` to change nothing a port can show
 
 ## Building
 
-Every result rebuilds from this checkout and the installed tools:
+Every result rebuilds from this checkout and the installed tools. A stage is redone when the
+content of one of its inputs changes (hash stamps in `build/stamps/`), not its date:
 
 | target | result |
 |---|---|
@@ -56,6 +57,7 @@ Every result rebuilds from this checkout and the installed tools:
 | `make synth` | `build/bsc/synth/bsc.v` and the cell count by unit |
 | `make place`, `make cts`, `make route`, `make final` | the stages, each saved in `build/bsc/<stage>/` |
 | `make signoff` | the whole flow to GDS, the sign-off command, and the project's own scripts |
+| `make handoff` | GDS, DEF, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order, the seven-metal script and the IR report, in `build/bsc/handoff/` |
 | `make ci` | the landing check (the test command) |
 
 `build/` may be a link to a folder under `/var/cache`. The test command is `make ci`, which
