@@ -21,7 +21,7 @@ CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220
 
 include $(ROOT)/tools/tools.mk
 
-.PHONY: all model platform synth floorplan place cts route final handoff ci signoff clean
+.PHONY: all model platform synth floorplan place cts groute route final handoff ci signoff clean
 
 all: place
 
@@ -164,6 +164,12 @@ $(ROUTE_DIR)/bsc.def: $(STAMP_DIR)/route
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$@ SDC=$(FLOW_SDC) PARASITICS=extracted SPEF=$(ROUTE_DIR)/bsc.spef \
 	  openroad -threads $(THREADS) -exit flow/report_layout.tcl > $(ROUTE_DIR)/timing.rpt 2>&1 \
 	  || (tail -20 $(ROUTE_DIR)/timing.rpt; rm -f $@; exit 1)
+
+# GLOBAL ROUTE ALONE
+# Floorplan and tree changes are judged here, ahead of detailed routing.
+groute: $(CTS_DIR)/bsc.def
+	rm -f $(ORFS_RESULTS)/5_*
+	$(orfs_command) $(call orfs_current,4_cts) grt
 
 # FINAL
 final: $(FINAL_DIR)/bsc.gds

@@ -1,4 +1,5 @@
-# Where a unit's cells lie, by band, and which units its nets reach.
+# Where the cells of a unit lie, by band, and which units its nets reach. Scan and clock pins
+# are left out.
 # Env: PLATFORM_DIR, DEF, UNIT
 source [file join [file dirname [info script]] read_placed.tcl]
 
@@ -121,7 +122,7 @@ foreach inst [$block getInsts] {
   incr bands($band)
   foreach iterm [$inst getITerms] {
     set net [signal_net $iterm]
-    if {$net eq "NULL" || [[$iterm getMTerm] getName] in {SE SI}} {
+    if {$net eq "NULL" || [[$iterm getMTerm] getName] in {SE SI CLK}} {
       continue
     }
     if {[$iterm isOutputSignal]} {
