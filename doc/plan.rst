@@ -342,8 +342,11 @@ Clock tree
 The clock pins sit near the middle of the north edge, between the report and control pin
 groups, so the root buffer is placed there and the tree spreads south and to both sides.
 Tree wires are estimated on M5 (19 ohm/um against the platform's 51 ohm/um default), with
-LVT buffers. The tree is built without its non-default spacing rule, which the signal
-routing needs more.
+LVT buffers. The trunk and branch nets of both trees, 30 nets that drive only clock
+buffers, are routed at twice the spacing, and the leaf nets keep the default rule to leave
+the rows' tracks to the signals. The rule cut the register skew from 22.6 to 19.5 ps and the
+port-register skew from 9.6 to 8.2 ps, and setup slack at SS came out 10.7 ps lower
+(run r08).
 
 - Each macro's clock pin is taken off the tree before it is built and afterwards driven by
   a BUFx12 of its own, fed from the branch two levels above the leaf of the macro's input
@@ -391,8 +394,8 @@ From the south:
      - 42 um and 2-um halos
      - estimate banks 8 to 11, the twiddle pair at the centre above the engines, banks 12 to 15
    * - north band
-     - the rest, about 23 um
-     - ingest under the sample pins, report builder under the report pins, clock root, AXI slave and register file under the control pins, scheduler under the beam pins
+     - the rest, about 21 um
+     - ingest under the sample pins, report builder under the report pins, clock root, AXI slave and the register file's bus side under the control pins, scheduler under the beam pins
 
 Row S holds 12 macros in 6 pairs, 6 x 33.44 = 200.6 um, and 7 channels. The first synthesis
 (run r01) gave 7,682 um2 of cells at scan-flop area, so 52% needs a core of 44,484 um2. At
@@ -400,7 +403,10 @@ Row S holds 12 macros in 6 pairs, 6 x 33.44 = 200.6 um, and 7 channels. The firs
 305.10 x 152.55 um, which leaves row S channels of 14.1 to 14.6 um. Row M holds 10 macros in
 5 pairs above row S pairs 0, 1, 4 and 5, with the twiddle pair in the centre and a 38.3-um
 gap on each side of it for the engines' wiring. The middle band came out at 36.9 um and the
-north band at 21.3 um, split by the cell area of the units they hold (run r02).
+north band at 21.3 um, split by the cell area of the units they hold (run r02). The
+register file's window and spacing registers are read by the scheduler and the tracker in
+the middle band and are placed there. Fenced into the north band, they made the wires 14%
+longer and placement 107 ps slower (run r07).
 ASAP7's tap rule puts a tap at both ends of every row segment, so short rows in the
 channels are legal, and every cell stays within 30 um of a tap.
 

@@ -60,8 +60,8 @@ export SCAN_CHAIN_FILE               = $(BSC_BUILD)/bsc/place/scan_chains.txt
 endif
 
 # CLOCK TREE
-# The tree's nets get no non-default rule. Sign-off reads the DEF with the nine-metal
-# technology LEF, where a rule with no width for M8 and M9 stops the DEF reader.
+# The tree builder's own rule would reach only the top two levels. cts_repair.tcl gives every
+# trunk and branch net a rule of its own instead.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
                                 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export PRE_CTS_TCL            = $(BSC_FLOW)/macro_clocks_off.tcl

@@ -121,6 +121,30 @@ if {$stages} {
 puts [format "cts_repair: %d buffers ahead of ctrl_clk, mean latency %.1f ps against %.1f ps for core_clk" \
   $stages $latency $target]
 
+# CLOCK TRUNK RULE
+# Trunk and branch nets, those that drive clock buffers alone, are routed at twice the spacing,
+# so that their long wires see less coupling. Leaf nets at the registers and the macro clock
+# nets keep the default rule, to leave the rows' tracks free.
+create_ndr -name CLOCK_TRUNK -spacing *2
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads 0
+  set trunk 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set trunk 0
+    }
+  }
+  if {$trunk && $loads > 0} {
+    assign_ndr -ndr CLOCK_TRUNK -net [$net getName]
+    incr trunk_nets
+  }
+}
+puts "cts_repair: $trunk_nets clock trunk and branch nets on the double-spacing rule"
+
 # REPAIR
 repair_timing_helper
 detailed_placement
