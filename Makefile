@@ -331,29 +331,39 @@ signoff: final
 # corner alone, and from a copy of the functional SDC without set_driving_cell, which the model
 # would count into every arc. ASAP7 has one set of extraction rules, so the one SPEF of the
 # final layout serves every corner. The IR report is taken from the sign-off run on this GDS.
-# The folder is put together aside and moved into place last, so that it is never left half
-# written.
-HANDOFF_DIR  = $(BUILD)/bsc/handoff
-HANDOFF_WORK = $(BUILD)/bsc/handoff_work
-SIGNOFF_IR   = $(SIGNOFF_OUT)/ir
-HANDOFF_SDC  = $(SYNTH_SDC) constraints/bsc_shift.sdc constraints/bsc_ports.tcl
-VIEW_CORNERS = SS TT FF
+# The SDC of each mode is written out with every value resolved, so that it reads without the
+# sign-off command's helper, and is checked against the slacks of that run. The folder is put
+# together aside and moved into place last, so that it is never left half written.
+HANDOFF_DIR   = $(BUILD)/bsc/handoff
+HANDOFF_WORK  = $(BUILD)/bsc/handoff_work
+SIGNOFF_IR    = $(SIGNOFF_OUT)/ir
+HANDOFF_SDC   = $(SYNTH_SDC) constraints/bsc_shift.sdc constraints/bsc_ports.tcl
+HANDOFF_MODES = func shift
+VIEW_CORNERS  = SS TT FF
+SIGNOFF_SDC   = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_OUT)/timing/$(mode)/$(corner)/effective.sdc))
 
 handoff: $(HANDOFF_DIR)/SHA256SUMS
 
 $(STAMP_DIR)/handoff: $(FINAL_DIR)/bsc.gds $(HANDOFF_SDC) flow/pin_order.txt flow/make_platform.py \
                       flow/write_timing_view.tcl flow/write_abstract.tcl flow/check_abstract.tcl \
-                      flow/check_timing_views.tcl flow/ir_readme.py signoff/bsc.toml signoff/bsc.limits.toml \
-                      $(PLATFORM_DIR)/.done FORCE
+                      flow/check_timing_views.tcl flow/ir_readme.py flow/write_handoff_sdc.tcl flow/check_handoff_sdc.tcl \
+                      signoff/bsc.toml signoff/bsc.limits.toml $(PLATFORM_DIR)/.done FORCE
 	+$(call write_stamp,$(layout_version),$(addprefix $(FINAL_DIR)/bsc.,def v spef) $(SIGNOFF_OUT)/report.json \
-	  $(shell find $(SIGNOFF_IR) -type f 2>/dev/null | LC_ALL=C sort),$(HANDOFF_DIR)/SHA256SUMS)
+	  $(SIGNOFF_SDC) $(shell find $(SIGNOFF_IR) -type f 2>/dev/null | LC_ALL=C sort),$(HANDOFF_DIR)/SHA256SUMS)
 
 $(HANDOFF_DIR)/SHA256SUMS: $(STAMP_DIR)/handoff
 	@test -d $(SIGNOFF_IR) || { echo "handoff: no IR report in $(SIGNOFF_IR), so run the sign-off on this layout first" >&2; exit 1; }
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_WORK)/out
 	cp $(FINAL_DIR)/bsc.gds $(FINAL_DIR)/bsc.def $(FINAL_DIR)/bsc.v $(FINAL_DIR)/bsc.spef $(HANDOFF_WORK)/out/
-	cp $(HANDOFF_SDC) flow/pin_order.txt flow/make_platform.py $(HANDOFF_WORK)/out/
+	cp flow/pin_order.txt flow/make_platform.py $(HANDOFF_WORK)/out/
+	for mode in $(HANDOFF_MODES); do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_DIR)/bsc.def SPEF=$(FINAL_DIR)/bsc.spef SDC=constraints/bsc_$$mode.sdc \
+	    OUT=$(HANDOFF_WORK)/out/bsc_$$mode.sdc \
+	    openroad -no_splash -threads $(THREADS) -exit flow/write_handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$$mode.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/sdc_$$mode.log; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory check-handoff-sdc HANDOFF_SDC_DIR=$(HANDOFF_WORK)/out HANDOFF_SDC_LOGS=$(HANDOFF_WORK)/sdc_check
 	cp -r $(SIGNOFF_IR) $(HANDOFF_WORK)/out/ir
 	$(PYTHON) flow/ir_readme.py --report $(SIGNOFF_OUT)/report.json --config signoff/bsc.toml \
 	  --handoff $(HANDOFF_WORK)/out --out $(HANDOFF_WORK)/out/ir/README.txt
@@ -378,6 +388,33 @@ $(HANDOFF_DIR)/SHA256SUMS: $(STAMP_DIR)/handoff
 	cd $(HANDOFF_WORK)/out && find . -type f | LC_ALL=C sort | xargs sha256sum > ../SHA256SUMS
 	mv $(HANDOFF_WORK)/SHA256SUMS $(HANDOFF_WORK)/out/
 	mv $(HANDOFF_WORK)/out $(HANDOFF_DIR)
+
+.PHONY: check-handoff-sdc check-handoff-sdc-bad
+
+# Each delivered SDC is read with the hand-off's netlist and SPEF, one mode and corner a session
+# as in sign-off, and its worst slacks are compared with those of the sign-off run.
+HANDOFF_SDC_DIR  ?= $(HANDOFF_DIR)
+HANDOFF_SDC_LOGS ?= $(BUILD)/bsc/handoff_sdc
+
+check-handoff-sdc:
+	rm -rf $(HANDOFF_SDC_LOGS)
+	mkdir -p $(HANDOFF_SDC_LOGS)
+	@status=0; \
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    log=$(HANDOFF_SDC_LOGS)/check_$${mode}_$$corner.log; \
+	    PLATFORM_DIR=$(PLATFORM_DIR) MODE=$$mode CORNER=$$corner SIGNOFF_RUN=$(SIGNOFF_OUT) WORK=$(HANDOFF_SDC_LOGS) \
+	      NETLIST=$(HANDOFF_SDC_DIR)/bsc.v SPEF=$(HANDOFF_SDC_DIR)/bsc.spef SDC=$(HANDOFF_SDC_DIR)/bsc_$$mode.sdc \
+	      sta -no_splash -threads $(THREADS) -exit flow/check_handoff_sdc.tcl > $$log 2>&1 || { status=1; tail -3 $$log; }; \
+	    grep -E "^(PASS|FAIL|handoff sdc check)" $$log; \
+	  done; \
+	done; \
+	exit $$status
+
+# A renamed port group, budgets without their reference pins and a missing sign-off figure must
+# each fail the check.
+check-handoff-sdc-bad:
+	sh tests/handoff_sdc_bad/run.sh $(PLATFORM_DIR) $(HANDOFF_DIR) $(SIGNOFF_OUT) $(BUILD)/bsc/handoff_sdc_bad $(THREADS)
 
 # DRY RUN
 ifneq ($(DRY_RUN),)
