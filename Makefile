@@ -326,6 +326,28 @@ signoff: final
 	$(MAKE) --no-print-directory checks
 	$(PYTHON) flow/check_floorplan.py --def $(FINAL_DIR)/bsc.def
 
+# IR DROP
+# The flow's own static analysis of both rails, fed at the block's M7 pins as sign-off feeds
+# them. On the final layout the cells take the instance powers of the sign-off run when it has
+# left them (IR_TABLE), else Liberty's at the default activity. IR_ODB takes a saved step of the
+# flow instead, IR_GRID lays another grid script's straps on it first, and IR_FEED_PITCH with
+# IR_FEED_STRAPS feeds the straps at points only (flow/ir_drop.tcl).
+IR_DIR      ?= $(BUILD)/bsc/ir
+IR_CORNER   ?= TT
+IR_TABLE    ?= $(SIGNOFF_OUT)/power/instances.tsv
+IR_MACRO_MW  = $(shell $(PYTHON) -c "import tomllib; print(tomllib.load(open('$(ROOT)/signoff/bsc.limits.toml', 'rb'))['power']['macro_mw']['fakeram_256x64'])")
+IR_LAYOUT    = $(if $(IR_ODB),ODB=$(abspath $(IR_ODB)),DEF=$(FINAL_DIR)/bsc.def SPEF=$(FINAL_DIR)/bsc.spef \
+                 $(if $(wildcard $(IR_TABLE)),IR_POWER=$(abspath $(IR_TABLE))))
+IR_OPTIONS   = $(foreach name,IR_MACRO_MW IR_GRID IR_FEED_PITCH IR_FEED_STRAPS,$(if $($(name)),$(name)=$($(name))))
+
+.PHONY: ir
+ir:
+	mkdir -p $(IR_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(FLOW_SDC) IR_DIR=$(IR_DIR) IR_CORNER=$(IR_CORNER) \
+	  $(IR_LAYOUT) $(IR_OPTIONS) $(layout_session) flow/ir_drop.tcl > $(IR_DIR)/ir.log 2>&1 \
+	  || (tail -20 $(IR_DIR)/ir.log; exit 1)
+	cat $(IR_DIR)/ir_drop.txt
+
 # HAND-OFF
 # Views of the final layout for the top level. Each timing view comes from a session with its
 # corner alone, and from a copy of the functional SDC without set_driving_cell, which the model

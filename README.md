@@ -57,6 +57,7 @@ content of one of its inputs changes (hash stamps in `build/stamps/`), not its d
 | `make synth` | `build/bsc/synth/bsc.v` and the cell count by unit |
 | `make place`, `make cts`, `make route`, `make final` | the stages, each saved in `build/bsc/<stage>/` |
 | `make signoff` | the whole flow to GDS, the sign-off command, and the project's own scripts |
+| `make ir` | the flow's static IR drop of the final layout, fed at the M7 pins and on the sign-off run's power when it is there, in `build/bsc/ir/` |
 | `make handoff` | GDS, DEF, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order, the seven-metal script and the IR report, in `build/bsc/handoff/` |
 | `make ci` | the landing check (the test command) |
 
