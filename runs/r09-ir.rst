@@ -111,7 +111,8 @@ strap and 0.6920 V at the buffer 4.2 um away, so 6.3 of the 8.0 mV lie on the M1
 rails. Denser M6 or M7 straps barely move it, and denser M5 straps halve it (rows 6a to 6c,
 with the grid rebuilt on the r05 layout).
 
-The fix puts the core M5 straps every 2.7 um, as over the macros, in ``flow/pdn.tcl``::
+The candidate fix put the core M5 straps every 2.7 um, as over the macros, in
+``flow/pdn.tcl``::
 
     -add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.3}
     +add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {2.7} -offset {0.3}
@@ -223,14 +224,49 @@ only, on row 6's power, the drop grew to 1.32% with a point every 20 um along ea
 the hand-off (``flow/ir_readme.py``) now states this condition with the strap count, pitch and
 positions, the source model and the power behind the figure.
 
+Routed with the denser grid
+---------------------------
+
+The change was taken through the whole flow on top of the clock trunk rule of r08 (run r09r,
+``make final`` with 6 threads from the synthesized netlist of r06), and read with
+``tools/flow_summary.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r08, M5 every 5.4 um
+     - r09r, M5 every 2.7 um
+   * - placed setup WNS at SS
+     - +47.0 ps
+     - +23.1 ps
+   * - global route edges over the derated capacity
+     - 7
+     - 21
+   * - global route wire length
+     - 749,392 um
+     - 752,427 um
+   * - routed setup WNS at SS (flow's extraction)
+     - +73.8 ps
+     - +52.8 ps
+   * - routed hold WNS at FF
+     - +5.1 ps
+     - +4.5 ps
+   * - hold buffers, tree and global route
+     - 1,897 + 501
+     - 1,809 + 525
+
+The straps over the logic take vertical M5 tracks that the signals use, and the denser grid
+cost 21 ps of setup and tripled the edges over capacity, for a drop that was already 1.12%
+against a limit of 3%. The grid was left at 5.4 um. The one-pair channels stay the weakest
+part of the grid, and straps added in those channels alone would be the next step if the
+SRAMs' real power raised the drop.
+
 Not checked
 -----------
 
-- No layout with the new grid was routed or signed off. The M5 straps take 3% more of the
-  M5 tracks, over the logic and next to the pins on the north edge, and the router may find
-  that short. The routability-driven placement sees the straps, so the two placements
-  differ, and the placed setup slack at SS moved from +47.0 to +23.1 ps. This was not looked
-  into.
+- The layout with the denser grid (r09r) was routed but not signed off, and its IR drop was
+  not computed on its own routing.
 - Rows 6a to 6c and 2c lay the grid again on a routed layout without regard to its signal
   wires, so they estimate the grid's effect only.
 - In OpenROAD itself, with Liberty loaded, ``set_pdnsim_inst_power`` changed the printed
