@@ -297,6 +297,22 @@ check-placed-bad:
 	  grep -q "^FAIL $$check " $(CHECK_DIR)/placed_bad.log || { echo "check-placed-bad: no FAIL for $$check"; exit 1; }; \
 	done
 
+# DRC SAMPLES
+# Sign-off's DRC runs on a sample of the die's windows. Each seed draws another sample of the
+# same layout, and flow/drc_windows.py counts the windows that the runs covered together.
+DRC_SEEDS ?= 1 2 3 4
+DRC_RUNS  ?= $(SIGNOFF_OUT) $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff_drc_$(seed))
+
+.PHONY: drc-seeds drc-windows
+
+drc-seeds:
+	for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/bsc.toml --only drc --seed $$seed --out $(BUILD)/signoff_drc_$$seed -j $(THREADS) || exit 1; \
+	done
+
+drc-windows:
+	$(KLAYOUT_PYTHON) flow/drc_windows.py $(DRC_RUNS)
+
 # CONTINUOUS INTEGRATION
 # The function groups of sign-off come first, then the flow through placement and the placed
 # design's checks.
