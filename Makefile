@@ -454,6 +454,62 @@ check-handoff-sdc:
 check-handoff-sdc-bad:
 	sh tests/handoff_sdc_bad/run.sh $(PLATFORM_DIR) $(HANDOFF_DIR) $(SIGNOFF_OUT) $(BUILD)/bsc/handoff_sdc_bad $(THREADS)
 
+# TIMING VIEWS AGAINST FLAT TIMING
+# Each corner's view is compared with flat timing of the final layout. One session reads the
+# functional SDC as it stands, for the slews that its driving cell gives at the pins. The other
+# reads the copy without set_driving_cell that the views were written from, and times every port
+# at 0 ps and at those slews. The corners run side by side, on one thread each.
+.PHONY: check-views check-views-bad integration-figures
+
+VIEWS_CHECK_DIR  = $(BUILD)/bsc/views_check
+INTEGRATION_DIR  = $(BUILD)/bsc/integration
+VIEW_DIR        ?= $(HANDOFF_DIR)
+LAYOUT_NAME     ?= the final layout in $(FINAL_DIR)
+NO_DRIVER_SDC    = grep -v -E '^[[:space:]]*set_driving_cell' $(SYNTH_SDC)
+
+check-views:
+	rm -rf $(VIEWS_CHECK_DIR)
+	mkdir -p $(VIEWS_CHECK_DIR)
+	$(NO_DRIVER_SDC) > $(VIEWS_CHECK_DIR)/bsc_func.sdc
+	cp constraints/bsc_ports.tcl $(VIEWS_CHECK_DIR)/
+	$(MAKE) --no-print-directory -j 3 $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK_DIR)/flat_$(corner).tsv)
+	$(PYTHON) flow/compare_views.py --layout "$(LAYOUT_NAME)" --out $(VIEWS_CHECK_DIR)/report.txt \
+	  $(foreach corner,$(VIEW_CORNERS),--corner $(corner):$(VIEW_DIR)/bsc_$(corner).lib:$(VIEWS_CHECK_DIR)/flat_$(corner).tsv)
+
+$(VIEWS_CHECK_DIR)/flat_%.tsv:
+	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$* DEF=$(FINAL_DIR)/bsc.def SPEF=$(FINAL_DIR)/bsc.spef \
+	  SDC=$(SYNTH_SDC) OUT=$(VIEWS_CHECK_DIR)/slews_$*.tsv \
+	  openroad -threads 1 -exit flow/pin_slews.tcl > $(VIEWS_CHECK_DIR)/slews_$*.log 2>&1 \
+	  || (tail -20 $(VIEWS_CHECK_DIR)/slews_$*.log; exit 1)
+	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$* DEF=$(FINAL_DIR)/bsc.def SPEF=$(FINAL_DIR)/bsc.spef \
+	  SDC=$(VIEWS_CHECK_DIR)/bsc_func.sdc SLEWS=$(VIEWS_CHECK_DIR)/slews_$*.tsv OUT=$@ \
+	  openroad -threads 1 -exit flow/compare_views.tcl > $(VIEWS_CHECK_DIR)/flat_$*.log 2>&1 \
+	  || (tail -20 $(VIEWS_CHECK_DIR)/flat_$*.log; exit 1)
+
+# Three bad inputs on the SS view must each fail the comparison: the beam ports without arcs,
+# the s_data setup tables 5 ps low, and no view at all. The flat figures are those of the last
+# check-views, and the unchanged view must pass on them first.
+check-views-bad:
+	sh tests/views_bad/run.sh $(VIEW_DIR)/bsc_SS.lib $(VIEWS_CHECK_DIR)/flat_SS.tsv SS "$(LAYOUT_NAME)"
+
+# INTEGRATION FIGURES
+# Clock insertion, port register spread, input loads and output drive of the final layout at
+# each corner, as a table for the integration notes.
+integration-figures:
+	rm -rf $(INTEGRATION_DIR)
+	mkdir -p $(INTEGRATION_DIR)
+	$(NO_DRIVER_SDC) > $(INTEGRATION_DIR)/bsc_func.sdc
+	cp constraints/bsc_ports.tcl $(INTEGRATION_DIR)/
+	$(MAKE) --no-print-directory -j 3 $(foreach corner,$(VIEW_CORNERS),$(INTEGRATION_DIR)/figures_$(corner).tsv)
+	$(PYTHON) flow/integration_table.py --layout "$(LAYOUT_NAME)" --out $(INTEGRATION_DIR)/integration_figures.rst \
+	  $(foreach corner,$(VIEW_CORNERS),--corner $(corner):$(INTEGRATION_DIR)/figures_$(corner).tsv)
+
+$(INTEGRATION_DIR)/figures_%.tsv:
+	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$* DEF=$(FINAL_DIR)/bsc.def SPEF=$(FINAL_DIR)/bsc.spef \
+	  SDC=$(INTEGRATION_DIR)/bsc_func.sdc OUT=$@ \
+	  openroad -threads 1 -exit flow/integration_figures.tcl > $(INTEGRATION_DIR)/figures_$*.log 2>&1 \
+	  || (tail -20 $(INTEGRATION_DIR)/figures_$*.log; exit 1)
+
 # DRY RUN
 ifneq ($(DRY_RUN),)
 $(SYNTH_DIR)/bsc.v: $(PLATFORM_DIR)/.done
