@@ -85,6 +85,65 @@ section "Sequencer"). The first PRS symbol of the next repetition must come at l
 the number of engines. A repetition that comes earlier is still measured, and its report
 carries the spacing flag.
 
+Clock insertion and port loads
+------------------------------
+
+The top level balances its clock pins against the insertion delays below. Whatever it
+builds, the two pins must still arrive within 20 ps of each other (section "Clocks"): the
+block's ``ctrl_clk`` root is delayed so that the two mean insertions at SS agree within half
+a buffer stage, and the 20 ps are the top level's share.
+
+.. The tables below are made by flow/integration_table.py (make integration-figures).
+
+The figures below come from run r10, layout of commit 158fa72, timed flat at the SS, TT and FF corners with the functional constraints and propagated clocks. Each clock edge starts at its pin with a transition of 0 ps. Insertion delays are given as least, mean and most, in ps. The least is the earliest arrival at any clock pin and the most the latest, and the mean is taken midway between early and late at each pin. The spread is that of the midway arrivals at the registers that capture from a data input or launch to an output, with ``scan_en`` left out because it reaches every flop.
+
+====================================================  =====================  =====================  =====================
+clock                                                 SS                     TT                     FF
+====================================================  =====================  =====================  =====================
+core_clk to 10,377 registers                          204.5 / 229.3 / 257.3  150.6 / 170.4 / 193.7  119.3 / 136.9 / 158.3
+core_clk to 22 SRAM clock pins                        163.9 / 186.7 / 210.5  121.2 / 141.2 / 161.5  97.2 / 115.8 / 134.1
+core_clk, largest transition at a register clock pin  36.9                   27.1                   23.2
+core_clk, spread over 169 port registers              13.4                   14.6                   15.3
+ctrl_clk to 268 registers                             209.4 / 225.4 / 242.5  155.1 / 167.1 / 180.8  123.5 / 133.3 / 145.0
+ctrl_clk, largest transition at a register clock pin  31.0                   22.2                   18.1
+ctrl_clk, spread over 94 port registers               2.4                    2.7                    3.0
+====================================================  =====================  =====================  =====================
+
+The capacitance of an input is that of its net inside the block, the wire from the SPEF and the pins that it drives, which is also the pin capacitance of the Liberty views. The ranges leave out the inputs that drive nothing inside the block: ``ctrl_araddr`` (2 bits), ``ctrl_arprot`` (3 bits), ``ctrl_awaddr`` (2 bits), ``ctrl_awprot`` (3 bits).
+
+================  =====  =============  =============  =============
+inputs            ports  SS (fF)        TT (fF)        FF (fF)
+================  =====  =============  =============  =============
+sample_inputs     67     0.72 to 2.94   0.74 to 2.97   0.79 to 3.01
+report_inputs     1      3.48 to 3.48   3.52 to 3.52   3.57 to 3.57
+beam_inputs       1      2.08 to 2.08   2.11 to 2.11   2.15 to 2.15
+control_inputs    79     0.69 to 11.41  0.71 to 11.44  0.76 to 11.48
+reset_inputs      2      1.60 to 2.04   1.63 to 2.07   1.67 to 2.11
+scan_core_inputs  8      1.78 to 8.07   1.83 to 8.10   1.89 to 8.14
+scan_ctrl_inputs  1      2.05 to 2.05   2.08 to 2.08   2.12 to 2.12
+================  =====  =============  =============  =============
+
+Every output is driven by a cell of the kind named below, through the net inside the block. The transition is the largest at the pin under the constraints' load of 10 fF.
+
+=================  =====================================  ===============  =======  =======  =======
+outputs            driving cell                           net inside (fF)  SS (ps)  TT (ps)  FF (ps)
+=================  =====================================  ===============  =======  =======  =======
+sample_outputs     BUFx2_ASAP7_75t_SL                     4.24 to 4.24     84.0     59.2     46.1
+report_outputs     BUFx2_ASAP7_75t_R, BUFx2_ASAP7_75t_SL  0.17 to 5.78     99.1     67.1     53.1
+beam_outputs       BUFx2_ASAP7_75t_L, BUFx2_ASAP7_75t_R   0.26 to 3.72     112.3    72.8     52.6
+control_outputs    BUFx2_ASAP7_75t_R                      0.16 to 4.39     121.4    79.9     58.8
+scan_core_outputs  BUFx2_ASAP7_75t_R, BUFx3_ASAP7_75t_R   0.46 to 18.12    199.2    164.6    148.9
+scan_ctrl_outputs  BUFx2_ASAP7_75t_R                      0.21 to 0.21     81.7     51.2     35.4
+=================  =====================================  ===============  =======  =======  =======
+
+The Liberty views model the same insertion in two ways: every setup, hold and clock-to-output
+arc counts from the clock pin and so includes the tree, and the clock pins carry
+``min_clock_tree_path`` and ``max_clock_tree_path`` tables. The views carry no clock
+uncertainty and, on their clock-to-output arcs, no derate, so the top level applies its own
+35 / 8 ps (55 / 28 ps between the clocks) and its 5% cell derate. The reset pins' bound of one
+core period, a ``set_max_delay -ignore_clock_latency`` in the block's constraints, has no
+Liberty form and stands only in the hand-off SDC.
+
 Power
 -----
 
@@ -93,6 +152,13 @@ Power
 - The block's grid takes at most 25% of the M7 tracks and 15% of the M6 tracks.
 - The static IR drop limit inside the block is 3% per rail, judged with 1.5 mW added for
   each SRAM macro.
+- On the workload bench run at TT the block takes 107.8 mW, of which 87.4 mW are the 22
+  SRAMs' Liberty power and stated 1.5 mW each, and its static drop is 1.11% on VDD and
+  1.08% on VSS (run r10).
+- That drop holds only when the top level ties every one of the 26 M7 straps of each rail
+  (0.544 um wide, every 11.52 um) to its grid along the strap. Fed at one point every 20 um
+  along each strap the drop grew to 1.32%, every 40 um to 1.61%, and with every second strap
+  left open to 1.29% (run r09). The IR report of the hand-off lists the straps.
 
 In a hierarchy the drops of the levels add. The top level's own grid must therefore keep
 its share below the chip budget minus the block's 3%.
@@ -122,7 +188,7 @@ LEF abstract  outline, pins in the order of ``flow/pin_order.txt``, M7 straps, b
 Liberty       timing of the block's ports
 netlist       the routed netlist with the scan chains stitched
 SPEF          parasitics of the routed block
-SDC           the block's constraints, the clock skew term included
+SDC           both modes' constraints with every value resolved, the clock skew term included
 technology    ``flow/make_platform.py``, which builds the seven-layer ASAP7 setup
 IR report     static drop per rail, with its assumption of 1.5 mW per SRAM macro
 ============  ===========================================================================
@@ -131,7 +197,21 @@ IR report     static drop per rail, with its assumption of 1.5 mW per SRAM macro
 lists them in ``SHA256SUMS``: the GDS, DEF, netlist and SPEF (one file, since ASAP7 has one
 set of extraction rules), the LEF abstract with the pins in pin order on M5 and the supply
 straps on M7, Liberty views at SS, TT and FF (functional mode, each written in a session of
-its own from the constraints without the driving cell), both SDC files, the pin order, the
-seven-metal technology script, and the IR report of the sign-off run with a note of its
-1.5 mW per SRAM assumption. The target refuses to run when the sign-off report was made on
-another GDS or DEF.
+its own from the constraints without the driving cell), the SDC of each mode, the pin order,
+the seven-metal technology script, and the IR report of the sign-off run with the supply
+feed it assumes and its 1.5 mW per SRAM. The target refuses to run when the sign-off report
+was made on another GDS or DEF.
+
+The hand-off SDC files read on their own, with no file of this project or of the sign-off
+tool. They are written from a timing session of the final layout, with the clocks, the
+uncertainty terms, the derates, the case analysis, the driving cell and load, the port
+budgets and the reset bounds as the timer resolved them. The port budgets count from the
+clock pin of one port register of each clock, the one nearest the mean clock arrival, as in
+the block's own timing, and the header of each file gives that mean arrival at SS, TT and FF.
+Before the hand-off folder is written, each file is read back in a fresh timing session
+with the hand-off netlist, SPEF and the kit's Liberty, one mode and corner a session, and
+its worst setup and hold slack must agree with the sign-off run within 3 ps
+(``make check-handoff-sdc``; ``make check-handoff-sdc-bad`` shows the check failing on a
+renamed bus, a renamed port, budgets without their reference pins and a missing sign-off
+figure). A top level that times the block from the Liberty views needs no port budget, since
+each view holds the block's side of every port path.

@@ -5,3 +5,7 @@ r03,2026-12-22,2c60e78,function,,,,,,,,mutants 28 of 30 and 19 of 20 caught afte
 r04,2026-12-23,fd64b94,signoff,84.5,0,6.1,6,0,24006,56083,first routed pass; sign-off FAIL: a cell and a net both named ctrl_clk_delay_0 stopped the netlist reader
 r05,2026-12-23,d777e73,signoff,84.5,0,6.1,6,0,24006,56083,SIGNOFF PASS with 28 checks; IR drop 1.12% VDD 1.09% VSS; 107.8 mW on the workload
 r06,2026-12-23,6e10a5b,signoff,84.5,0,6.1,6,0,24006,56083,SIGNOFF PASS with 29 checks from an empty build folder in 36 min; own scripts pass; figures as r05
+r07,2026-12-23,6e10a5b,global route,58.7,0,,6,,,53341,register file fenced north (26 edges) / density cap (7) / placer aim (18) / taller middle band (11) / 100 router rounds (7): none kept; middle band is right for u_regs
+r08,2026-12-23,c0a9bf2,signoff,73.8,0,5.1,7,0,,56136,clock trunk and branch nets on a double-spacing rule; register skew 22.6 to 19.5 ps; sign-off reads it
+r09,2026-12-23,158fa72,ir,,,,,,,,flow IR 4.06% against sign-off 1.12% traced to power and corner; denser M5 routed (setup 52.8 ps and 21 edges) and not kept
+r10,2026-12-23,158fa72,signoff,73.8,0,5.1,7,0,,56136,SIGNOFF PASS with 29 checks from an empty build folder in 36 min; DRC seeds 1-4 cover 236 of 496 windows with no marker
