@@ -191,6 +191,13 @@ $(FINAL_DIR)/bsc.gds: $(STAMP_DIR)/final
 	  openroad -gui flow/final_image.tcl > $(FINAL_DIR)/image.log 2>&1
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
+# PICTURE
+# The small picture of the final layout that the README shows, scaled from the final stage's.
+.PHONY: picture
+
+picture: $(FINAL_DIR)/bsc.gds
+	convert $(FINAL_DIR)/bsc.png -resize 640x -strip $(ROOT)/doc/bsc_layout.png
+
 # VERIFICATION
 .PHONY: equiv scan-flush scan-flush-bad xcheck xcheck-netlist xcheck-bad checks checks-bad \
         check-placed check-placed-bad
