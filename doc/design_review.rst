@@ -1,7 +1,7 @@
 Uzhhorod-BSC design review
 ==========================
 
-We reviewed the requirements and the plan by working through concrete cases: area and pin
+The requirements and the plan were checked against concrete cases: area and pin
 counts against the floorplan, timing budgets across the block's boundaries and corners, the
 clock and power plans, and the hazards of the design. Every finding was fixed in the
 specification. In the tables, "plan" is the Uzhhorod-BSC plan and "interface" the

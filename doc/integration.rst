@@ -95,7 +95,13 @@ a buffer stage, and the 20 ps are the top level's share.
 
 .. The tables below are made by flow/integration_table.py (make integration-figures).
 
-The figures below come from run r10, layout of commit 158fa72, timed flat at the SS, TT and FF corners with the functional constraints and propagated clocks. Each clock edge starts at its pin with a transition of 0 ps. Insertion delays are given as least, mean and most, in ps. The least is the earliest arrival at any clock pin and the most the latest, and the mean is taken midway between early and late at each pin. The spread is that of the midway arrivals at the registers that capture from a data input or launch to an output, with ``scan_en`` left out because it reaches every flop.
+The figures below come from release run r11, layout of commit f7b3407, timed flat at the SS,
+TT and FF corners with the functional constraints and propagated clocks. Each clock edge
+starts at its pin with a transition of 0 ps. Insertion delays are given as least, mean and
+most, in ps. The least is the earliest arrival at any clock pin and the most the latest, and
+the mean is taken midway between early and late at each pin. The spread is that of the
+midway arrivals at the registers that capture from a data input or launch to an output, with
+``scan_en`` left out because it reaches every flop.
 
 ====================================================  =====================  =====================  =====================
 clock                                                 SS                     TT                     FF
@@ -154,7 +160,7 @@ Power
   each SRAM macro.
 - On the workload bench run at TT the block takes 107.8 mW, of which 87.4 mW are the 22
   SRAMs' Liberty power and stated 1.5 mW each, and its static drop is 1.11% on VDD and
-  1.08% on VSS (run r10).
+  1.08% on VSS (release run r11).
 - That drop holds only when the top level ties every one of the 26 M7 straps of each rail
   (0.544 um wide, every 11.52 um) to its grid along the strap. Fed at one point every 20 um
   along each strap the drop grew to 1.32%, every 40 um to 1.61%, and with every second strap

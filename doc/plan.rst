@@ -321,8 +321,8 @@ Clocks, resets and modes
 own pin with rising edges aligned to every other ``core_clk`` rising edge. The constraints
 create it as a generated clock of ``core_clk`` on its port, so every path between the two
 clocks is timed in one core period with no exception, and the control handshake needs no
-synchronizer. The skew between the two pins is limited to 20 ps at the top level, and we add
-those 20 ps to the setup and hold uncertainty of every path between the clocks.
+synchronizer. The skew between the two pins is limited to 20 ps at the top level, and those
+20 ps are added to the setup and hold uncertainty of every path between the clocks.
 
 Each reset pin passes a two-flop synchronizer of its own clock (``bsc_reset_sync``) for
 assertion and release alike, so no flop and no neighbour sees a reset edge at an arbitrary

@@ -91,5 +91,5 @@ The same RTL was synthesized at 1 and 4 engines with the same script and constra
      - 61,046
      - 13,046
 
-We keep 2 engines, the planned value. The planned size of the plan stands, and nothing was
+The design keeps 2 engines, the planned value. The planned size of the plan stands, and nothing was
 padded or cut.

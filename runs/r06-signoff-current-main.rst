@@ -2,9 +2,9 @@ r06: sign-off of the current main from an empty build folder
 ============================================================
 
 Commits 8a51050 and 22dc937 changed the Makefile, the stage stamps and the tool layer after
-r05, and the locked limits gained the outline goal (die area at most 46,550 um2). We cloned
-main at 6e10a5b into a fresh folder, linked ``build/`` to an empty folder and ran
-``make signoff THREADS=8``. The run took 36 min 12 s of wall time, with other jobs sharing
+r05, and the locked limits gained the outline goal (die area at most 46,550 um2). Main at
+6e10a5b was cloned into a fresh folder with ``build/`` linked to an empty folder, and
+``make signoff THREADS=8`` ran there. The run took 36 min 12 s of wall time, with other jobs sharing
 the machine: synthesis, the flow to GDS, the whole sign-off run and the project's own
 scripts on the final netlist and layout.
 

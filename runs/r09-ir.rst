@@ -3,8 +3,8 @@ r09: IR drop, the flow's figure against sign-off's
 
 The flow's final report on the layout of run r05 (commit d777e73) gave a static drop of
 4.06% on VDD and 4.63% on VSS, where sign-off's ir check on the same layout gave 1.12% and
-1.09%. We ran the flow's analysis (``analyze_power_grid`` in the layout tool) on
-``build/bsc/final/bsc.def`` again, changing one setting at a time, until it met sign-off.
+1.09%. The flow's analysis (``analyze_power_grid`` in the layout tool) ran again on
+``build/bsc/final/bsc.def``, with one setting changed at a time, until it met sign-off.
 ``flow/ir_drop.tcl`` does the runs through ``make ir``, all but row 1, which loaded both
 views as the flow's report does. The lines of the two reports::
 

@@ -2,8 +2,8 @@ r10: closure run with the clock trunk rule
 ==========================================
 
 Main at 158fa72 carries the clock trunk rule of r08 and nothing else that reaches the
-layout. We cloned it into a fresh folder with an empty ``build/`` and ran
-``make signoff THREADS=8`` (35 min 34 s). Sign-off gave SIGNOFF PASS with 29 checks
+layout. It was cloned into a fresh folder with an empty ``build/``, and
+``make signoff THREADS=8`` ran there (35 min 34 s). Sign-off gave SIGNOFF PASS with 29 checks
 (``runs/excerpts/r10-signoff.txt``), and the project's own scripts all passed on the final
 netlist and layout (``runs/excerpts/r10-own-checks.txt``).
 
@@ -44,7 +44,7 @@ netlist and layout (``runs/excerpts/r10-own-checks.txt``).
 DRC on more of the die
 ----------------------
 
-Sign-off's DRC deck runs on a sample of 100 of the die's 496 windows. We ran the drc check on
+Sign-off's DRC deck runs on a sample of 100 of the die's 496 windows. The drc check ran again on
 the same layout with seeds 1 to 4 (``signoff run signoff/bsc.toml --only drc --seed N --out
 build/signoff_drc_N -j 3``, about 20 minutes each, side by side), and
 ``flow/drc_windows.py`` (``make drc-windows``) told the windows apart by their shapes and

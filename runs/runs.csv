@@ -9,3 +9,4 @@ r07,2026-12-23,6e10a5b,global route,58.7,0,,6,,,53341,register file fenced north
 r08,2026-12-23,c0a9bf2,signoff,73.8,0,5.1,7,0,,56136,clock trunk and branch nets on a double-spacing rule; register skew 22.6 to 19.5 ps; sign-off reads it
 r09,2026-12-23,158fa72,ir,,,,,,,,flow IR 4.06% against sign-off 1.12% traced to power and corner; denser M5 routed (setup 52.8 ps and 21 edges) and not kept
 r10,2026-12-23,158fa72,signoff,73.8,0,5.1,7,0,,56136,SIGNOFF PASS with 29 checks from an empty build folder in 36 min; DRC seeds 1-4 cover 236 of 496 windows with no marker
+r11,2026-12-23,f7b3407,release,73.8,0,5.1,7,0,,56144,release 1.0: SIGNOFF PASS with the release bars from a fresh clone; hand-off built and checked; DEF equal to r10
