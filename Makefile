@@ -200,7 +200,7 @@ picture: $(FINAL_DIR)/bsc.gds
 
 # VERIFICATION
 .PHONY: equiv scan-flush scan-flush-bad xcheck xcheck-netlist xcheck-bad checks checks-bad \
-        check-placed check-placed-bad
+        check-placed check-placed-bad mutant-proofs mutant-proofs-bad
 
 MACRO_MODEL = $(ROOT)/tb/models/fakeram_256x64.sv
 CHECK_DIR   = $(BUILD)/bsc/checks
@@ -285,6 +285,33 @@ checks:
 
 checks-bad:
 	sh tests/checks_bad/run.sh $(PLATFORM_DIR) $(KLAYOUT_PYTHON)
+
+# Equivalence of the sign-off's surviving mutants with the RTL, in the clock and reset
+# environment of tests/mutants/bsc_env.sv. Each mutated copy is made afresh from rtl/.
+MUTANT_DIR     = $(BUILD)/mutants
+MUTANT_LIB     = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+PROOF_MUTANTS ?= 1 5 107
+
+mutant-proofs:
+	@mkdir -p $(MUTANT_DIR); status=0; \
+	for mutant in $(PROOF_MUTANTS); do \
+	  MACRO_LIB=$(MUTANT_LIB) PYTHON=$(PYTHON) sh tests/mutants/prove.sh $$mutant $(MUTANT_DIR)/$$mutant \
+	    > $(MUTANT_DIR)/$$mutant.log 2>&1 || status=1; \
+	  tail -1 $(MUTANT_DIR)/$$mutant.log; \
+	done; exit $$status
+
+# The first bad mutant changes ctrl_irq during the control reset, and the second is mutant 5
+# without the assertion that its induction assumes. Neither may come out equivalent.
+mutant-proofs-bad:
+	mkdir -p $(MUTANT_DIR)
+	if MACRO_LIB=$(MUTANT_LIB) PYTHON=$(PYTHON) sh tests/mutants/prove.sh bad $(MUTANT_DIR)/bad \
+	  > $(MUTANT_DIR)/bad.log 2>&1; then \
+	  echo "mutant-proofs-bad: a mutant that changes ctrl_irq came out equivalent"; exit 1; fi
+	grep "NOT EQUIVALENT" $(MUTANT_DIR)/bad/verdict.txt
+	if MACRO_LIB=$(MUTANT_LIB) PYTHON=$(PYTHON) sh tests/mutants/prove.sh 5-unassumed $(MUTANT_DIR)/5-unassumed \
+	  > $(MUTANT_DIR)/5-unassumed.log 2>&1; then \
+	  echo "mutant-proofs-bad: mutant 5 came out equivalent without its assertion"; exit 1; fi
+	grep "NOT PROVED" $(MUTANT_DIR)/5-unassumed/verdict.txt
 
 # Constraints, macros, supply pins and legality of the placed design.
 check-placed:
