@@ -1,4 +1,5 @@
-// The block in the clock and reset environment of the interface note, for the mutant proofs.
+// The block in the clock and reset environment of the Uzhhorod-BSC plan (section "Clocks,
+// resets and modes"), for the mutant proofs.
 module bsc_env (
   input  logic        s_valid,
   output logic        s_ready,
@@ -65,7 +66,7 @@ module bsc_env (
   // RESETS
   // Both resets are held for the first 16 core cycles after power-up. Later a reset input
   // that goes low holds its pin low for 15 more core cycles, so that every reset lasts the
-  // 16 core cycles of the interface note or longer.
+  // least of 16 core cycles that the plan gives, or longer.
   logic [4:0] start_count = 5'd0;
   logic       started;
   logic [3:0] core_hold;
