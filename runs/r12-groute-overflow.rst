@@ -165,7 +165,7 @@ Decision
 --------
 
 No variant reached the aim of no edge over capacity. r12f came nearest, but it gives up
-12.9 ps of setup and 0.18 points of IR drop, and the milestone asks for setup and hold no
+12.9 ps of setup and 0.18 points of IR drop, and the closure work asks for setup and hold no
 worse, so the grid stays at 5.4 um and the layout of r10 stands. The edges are a property of
 the band's horizontal capacity on the strap columns: each change that relieves one column
 loads another. Removing them needs fewer horizontal wires in the middle band (a register

@@ -11,5 +11,6 @@ r09,2026-12-23,158fa72,ir,,,,,,,,flow IR 4.06% against sign-off 1.12% traced to 
 r10,2026-12-23,158fa72,signoff,73.8,0,5.1,7,0,,56136,SIGNOFF PASS with 29 checks from an empty build folder in 36 min; DRC seeds 1-4 cover 236 of 496 windows with no marker
 r11,2026-12-23,f7b3407,release,73.8,0,5.1,7,0,,56144,release 1.0: SIGNOFF PASS with the release bars from a fresh clone; hand-off built and checked; DEF equal to r10
 r12,2026-12-23,d26c762,global route,55.0,0,,7,,,53341,overflow cause read (M5 strap columns and the bank 12-15 write gates); fences / density caps / M5 pitch: best 2 edges at 8.1 um M5 pitch for -12.9 ps routed setup and IR 1.29%; none kept
+r13,2026-12-23,7c1e980,function,,,,,,,,mutant proofs: survivors 1 and 5 equivalent at ports and macro pins under the plan's clock/reset environment; two bad mutants fail; survivor 107 unproven (12-cycle induction unfinished after 4 h)
 r14,2026-12-23,209e22d,final,73.8,0,5.1,7,,,56136,fresh clone: final DEF equal to r10/r11 bit for bit; CI from an empty HOME in 9 min 31 s
 r15,2026-12-23,d26c762,drc,,,,,0,,,DRC drawn 13 times on the r10/r11 layout: 308 of 496 windows together with no judged marker (236 in r10)

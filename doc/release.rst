@@ -1,0 +1,108 @@
+Uzhhorod-BSC release 1.0
+========================
+
+Release 1.0 is the first hand-off of ``bsc``, the PRS receive-beam sweep and selection
+controller: one flat block of 47,567 cells and 22 fakeram_256x64 macros on ASAP7 with M8 and
+M9 removed, at 860.16 MHz. It was built and signed off from commit f7b3407 in a fresh clone
+with an empty build folder (run r11). The annotated tag ``v1.0`` stands on the commit that
+adds these notes. Between f7b3407 and the tag, the commits add the README, the run records
+r11 to r15, tool logs and the mutant proofs (``tests/mutants/`` and the make targets
+``mutant-proofs`` and ``mutant-proofs-bad``); none of them is read by ``make signoff`` or
+``make handoff``. ``make final`` in a fresh clone of commit 209e22d, whose build inputs the
+tag carries unchanged, gave a final DEF equal to that of run r11 (sha256 6007f70020725177...;
+run r14).
+
+Contents
+--------
+
+``make handoff`` writes the views into ``build/bsc/handoff/``, and ``SHA256SUMS`` there lists
+every file with its checksum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+   * - ``bsc.gds``
+     - the routed block with its cells merged in, on M1 to M7; the SRAMs are black boxes
+   * - ``bsc.def``, ``bsc.v``, ``bsc.spef``
+     - the routed layout, its netlist with the 8 scan chains stitched, and its parasitics
+   * - ``bsc.lef``
+     - the abstract: outline, the 295 pins on M5 in pin order, the M7 supply straps, blockages
+   * - ``bsc_SS.lib``, ``bsc_TT.lib``, ``bsc_FF.lib``
+     - timing views of the functional mode, each written in a session of its own corner
+   * - ``bsc_func.sdc``, ``bsc_shift.sdc``
+     - the constraints of both modes, every value resolved, read back against the sign-off
+       slacks within 3 ps
+   * - ``pin_order.txt``, ``make_platform.py``
+     - the pin order and the script that makes the seven-metal ASAP7 set-up
+   * - ``ir/``
+     - the static IR report of the sign-off run, with the supply feed and the power it assumes
+
+Figures
+-------
+
+From the release run r11 unless a row names another run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - verdict
+     - SIGNOFF PASS with the release bars, 29 checks passed, 5 not applicable
+   * - setup slack, worst (func, SS)
+     - +73.8 ps
+   * - hold slack, worst (func, FF)
+     - +5.1 ps
+   * - register skew, port registers from the mean arrival
+     - 19.5 ps, 8.2 ps
+   * - ``core_clk`` insertion at SS / TT / FF, mean over the registers
+     - 229.3 / 170.4 / 136.9 ps (run r10)
+   * - ``ctrl_clk`` insertion at SS / TT / FF, mean over the registers
+     - 225.4 / 167.1 / 133.3 ps (run r10)
+   * - static IR drop VDD / VSS
+     - 1.11% / 1.08%
+   * - power on the workload, TT
+     - 107.8 mW
+   * - die, utilization
+     - 305.10 x 152.55 um, 53.8%
+   * - router violations, DRC markers judged
+     - 0, 0 on 308 of 496 windows (run r15)
+   * - wall time, fresh clone to sign-off pass
+     - 39 min 5 s (make signoff), then 9 min 51 s (make handoff) and 22 min 38 s (release run)
+
+Known limits
+------------
+
+- The SRAM macro has a typical-only Liberty view, derated by 10% at every corner, and no
+  power model beyond its Liberty power and the stated 1.5 mW. Paths through it, the power
+  and the IR drop are estimates.
+- The IR figure holds only when the top level ties every one of the 26 M7 straps of each rail
+  to its grid along the strap.
+- The DRC deck ran on 308 of the die's 496 windows across thirteen draws of the released
+  layout (run r15; 236 across five draws in run r10). The rest was not checked.
+- Glitch power is left out.
+- The Liberty views carry no clock uncertainty and no derate on their clock-to-output arcs,
+  and the reset bound stands only in the SDC (Uzhhorod-BSC integration notes, section
+  "Clock insertion and port loads"). Their hold requirements on five handshake inputs are
+  up to 6.3 ps more pessimistic than flat timing.
+- Sign-off's rtl check rests 383 of its 33,711 compare points (``u_detect.square``) on random cycles. The project's own equivalence run of the final netlist is a proof at the 126 outputs and the 1,650 macro pins, with ``scan_en`` at 0, not register by register.
+- Sign-off's mutant draw leaves three survivors. Two are proven equal to the RTL at the ports
+  and macro pins (``make mutant-proofs``, run r13); survivor 107 is not proven: no
+  induction or model checker answered within hours.
+- Global route ends with 7 gcell edges one track over the derated capacity, and detailed
+  routing is clean. They lie over one M5 strap pair under bank 12; no placement or grid
+  change of runs r07 and r12 removed them without giving up setup.
+
+Rebuilding
+----------
+
+From a clone of the tagged commit, with ``build/`` a link to an empty folder::
+
+    make signoff     # the flow to GDS, the sign-off run and the project's own scripts
+    make handoff     # the views above, checked
+    signoff run signoff/bsc.toml --release --out build/signoff_release
+
+The layout comes out the same: the DEF of run r11 equals that of run r10, bit for bit. The
+GDS differs only in the dates of its header.

@@ -10,41 +10,88 @@ on ASAP7 cut to seven metals (M1 to M7), at 860.16 MHz.
 
 ![Routed layout](doc/bsc_layout.png)
 
-The routed block, 305.10 x 152.55 um, from `make final` at commit d777e73 (run r05): row S
-(estimate banks 0 to 7 and the tracker macros) along the south edge, row M above the middle
-band, and every pin on the north edge.
+The routed block, 305.10 x 152.55 um, from release 1.0 (run r11, built from commit
+f7b3407; the layout is the one of run r10): row S (estimate banks 0 to 7 and the tracker
+macros) along the south edge, row M above the middle band, and every pin on the north edge.
 
 ## Targets
 
-Figures come from the sign-off run r05 (`signoff run signoff/bsc.toml`) on the layout of
-commit d777e73, unless the row names another run. The runs are recorded in `runs/`.
+Figures come from the release run r11 (`signoff run signoff/bsc.toml --release`) on the
+layout built from commit f7b3407, unless the row names another run. Run r10 built the same
+layout (the same DEF) from commit 158fa72. The runs are recorded in `runs/`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 860.16 MHz, setup at SS, hold at SS and FF | setup +84.5 ps at SS, hold +6.1 ps (worst, FF) | r05, slack |
-| control clock | 430.08 MHz, divided and synchronous | timed as a generated clock, no exception | r05, sdc |
-| uncertainty | 35 ps setup, 8 ps hold | 35 / 8 ps, 55 / 28 ps between the clocks | r05, sdc |
-| port budgets | 465 / 580 / 630 / 1,050 ps | every port register within 9.6 ps of the mean arrival | r05, clocks |
-| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF | r05, slack |
-| starting utilization | 52% | 51.9% at the floorplan, 54% routed | r02, r05 |
-| SLVT share | at most 28% of cells | 4.1% | r05, `make checks` |
-| layers | nothing above M7 | DEF and GDS on M1 to M7 only | r05, `make checks` |
-| power grid | M7 at most 25%, M6 at most 15% of tracks | M7 9.5%, M6 9.0% | r05, `make checks` |
-| static IR drop | at most 3% per rail, 1.5 mW per SRAM | 1.12% VDD, 1.09% VSS (estimate: SRAM power as stated) | r05, ir |
-| measurement time | `measurement_cycles x engines <= 64,000` | 26,934 x 2 = 53,868 | r05, bench |
-| size | about 48,000 instances | 47,567 cells and 22 macros at synthesis | r05, size |
-| DRC, LVS, routing | no marker | 0 router violations, drc and lvs pass | r05 |
+| core clock | 860.16 MHz, setup at SS, hold at SS and FF | setup +73.8 ps at SS, hold +5.1 ps (worst, FF) | r11, slack |
+| control clock | 430.08 MHz, divided and synchronous | timed as a generated clock, no exception | r11, sdc |
+| uncertainty | 35 ps setup, 8 ps hold | 35 / 8 ps, 55 / 28 ps between the clocks | r11, sdc |
+| `s_*` budget 465 ps | setup at SS, hold at FF | inputs +172.6 / +11.1 ps, `s_ready` +437.3 / +87.6 ps | r10, worst paths |
+| `rpt_*` budget 580 ps | setup at SS, hold at FF | `rpt_ready` +111.0 / +31.7 ps, outputs +272.9 / +51.8 ps | r10, worst paths |
+| `beam_*` budget 630 ps | setup at SS, hold at FF | `beam_ready` +256.0 / +21.3 ps, outputs +227.9 / +68.0 ps | r10, worst paths |
+| `ctrl_*` budget 1,050 ps | setup at SS, hold at FF | inputs +898.0 / +5.1 ps, outputs +982.2 / +54.6 ps | r10, worst paths |
+| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF | r11, slack |
+| starting utilization | 52% | 51.9% at the floorplan, 53.8% routed | r02, r11 |
+| outline | die at most 46,550 um2 | 305.10 x 152.55 um = 46,543 um2 | r11, placement |
+| SLVT share | at most 28% of cells | 3.9% | r11, `make checks` |
+| layers | nothing above M7 | DEF and GDS on M1 to M7 only | r11, `make checks` |
+| power grid | M7 at most 25%, M6 at most 15% of tracks | M7 9.5%, M6 9.0% | r11, `make checks` |
+| static IR drop | at most 3% per rail, 1.5 mW per SRAM | 1.11% VDD, 1.08% VSS (estimate, see Status) | r11, ir |
+| measurement time | `measurement_cycles x engines <= 64,000` | 26,934 x 2 = 53,868 | r11, bench |
+| size | about 48,000 instances | 47,567 cells and 22 macros at synthesis | r11, size |
+| DRC, LVS, routing | no marker | 0 router violations, lvs passes, drc clean on 308 of 496 windows | r11, r15 |
+
+The port rows give the worst slack of each group at SS (setup) and FF (hold) from
+`flow/report_worst_paths.tcl` on the r10 layout with sign-off's parasitics
+(`runs/excerpts/r10-worst-paths.txt`).
 
 ## Status
 
-The block is signed off: run r05 gave SIGNOFF PASS on the seven-metal stack, and the
-project's own scripts (scan flush, X check after reset, equivalence of the final netlist,
-grid share, layers, SLVT share, floorplan) passed on the same layout. The RTL is frozen at
-commit e3f011e with a core of 300.78 x 148.23 um and a die of 305.10 x 152.55 um.
+Release 1.0 is signed off: the release run r11 gave SIGNOFF PASS with the release bars, from
+a fresh clone in an empty build folder, and the project's own scripts (scan flush, X check
+after reset, equivalence of the final netlist, grid share, layers, SLVT share, floorplan,
+the hand-off SDC read back, the timing views against flat timing) passed on the same layout.
+The release notes are in `doc/release.rst`, and the tag `v1.0` marks the release commit,
+which adds notes, run records and the mutant proofs to the built commit f7b3407; a fresh
+clone of commit 209e22d, whose build inputs the tag carries unchanged, rebuilt the same
+final DEF (run r14). The RTL is frozen at commit e3f011e with a core of 300.78 x 148.23 um
+and a die of 305.10 x 152.55 um.
 
-Known limits of these figures: the SRAM has a typical-only Liberty and no power model
-beyond the stated 1.5 mW, so paths through it and the IR drop are estimates. Three mutants
-survive, each argued in `runs/r03-mutants.rst` to change nothing a port can show.
+Open, and not checked or resting on an estimate:
+
+- DRC: sign-off's deck runs on a sample of 100 of the die's 496 windows. The default draw and
+  seeds 1 to 12 covered 308 windows together on the released layout, all clean (run r15;
+  236 with seeds 1 to 4 in run r10). The other 188 windows were not checked, and the last
+  draws added only 3 to 7 new windows each.
+- The SRAM macro has a typical-only Liberty view with a 10% derate at every corner, so every
+  path through it is an estimate, and its power is only its Liberty power and the stated
+  1.5 mW, so the power and the IR drop are estimates too.
+- The IR figure holds only when the top level ties every one of the 26 M7 straps of each
+  rail to its grid along the strap (run r09; the IR report of the hand-off lists them).
+- Glitch power is left out: the activity comes from a simulation without cell delays.
+- Equivalence: sign-off's rtl check rests 383 of its 33,711 compare points
+  (`u_detect.square`) on 20,000 random cycles. The project's own equivalence of the final
+  netlist with the RTL (`make equiv`, inside `make signoff` of release run r11;
+  `tools/logs/r11-eqcheck.txt`) is a proof, EQUIVALENT with its certificate checked, over
+  the 126 compared outputs and the 1,650 macro pins, with registers free, `scan_en` held at
+  0 and `scan_out` left out. It compares at the ports and macro pins, not register by
+  register, so the `u_detect.square` registers are proven only as far as a port or a macro
+  sees them.
+- Surviving mutants: sign-off's draw leaves three (survivors 1, 5 and 107), which no bench
+  run within the interface can catch. `make mutant-proofs` proves survivors 1 and 5 equal to
+  the RTL at every port and macro pin, in the clock and reset environment of the plan (control
+  clock divided by 2, resets of 16 core cycles or more, power-up at 0, `scan_en` at 0), by a
+  bounded search and an induction, and two bad mutants fail it (run r13). Survivor 107 (bank
+  7's `rd_pending` resets to 1) is not proven: the induction over 12 cycles had not ended after
+  4 hours, over 4 cycles it left 749 signal bits unproven (the lanes' write data, the control
+  read data, the detector's powers), and ABC's pdr, signal correspondence and dprove gave no
+  answer (run r13). It rests on the argument of run r03 alone, and `make mutant-proofs`,
+  which includes it, does not pass.
+- Global route ends with 7 gcell edges one track over the derated capacity, all with free
+  tracks, and detailed routing is clean. They lie on the gcell column of one M5 strap pair
+  under bank 12, where the strap's via stacks take horizontal tracks and the write gates of
+  banks 12 to 15 crowd. No placement or grid change tried in runs r07 and r12 removed them
+  without giving up setup (the nearest, an 8.1 um M5 pitch, left 2 edges for 12.9 ps of
+  setup), so the aim of no edge over capacity is not reached.
 
 ## Building
 
@@ -56,16 +103,23 @@ content of one of its inputs changes (hash stamps in `build/stamps/`), not its d
 | `make model` | model checks (bank map, 16-bit bound) and the cases in `tests/cases/` |
 | `make synth` | `build/bsc/synth/bsc.v` and the cell count by unit |
 | `make place`, `make cts`, `make route`, `make final` | the stages, each saved in `build/bsc/<stage>/` |
+| `make groute` | global route alone after the tree, to judge a floorplan or tree change |
 | `make signoff` | the whole flow to GDS, the sign-off command, and the project's own scripts |
+| `make drc-seeds`, `make drc-windows` | the sign-off DRC with seeds 1 to 4, and the windows that the draws covered together |
 | `make ir` | the flow's static IR drop of the final layout, fed at the M7 pins and on the sign-off run's power when it is there, in `build/bsc/ir/` |
-| `make handoff` | GDS, DEF, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order, the seven-metal script and the IR report, in `build/bsc/handoff/` |
+| `make handoff` | GDS, DEF, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC that reads alone, pin order, the seven-metal script and the IR report, in `build/bsc/handoff/` |
+| `make check-handoff-sdc`, `make check-views`, `make integration-figures` | the hand-off SDC read back against the sign-off slacks, the timing views against flat timing, the integration figures |
+| `make picture` | `doc/bsc_layout.png`, scaled from the final stage's picture |
+| `make mutant-proofs`, `make mutant-proofs-bad` | equivalence proofs of the sign-off's surviving mutants with the RTL, and the two bad mutants that must fail |
 | `make ci` | the landing check (the test command) |
 
 `build/` may be a link to a folder under `/var/cache`. The test command is `make ci`, which
 `.ci/run` calls. It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the flow through placement, the placed-design and floorplan checks, equivalence of
 the placed netlist with the RTL, the scan shift and after-reset simulations, and the early
-sign-off run on the placed DEF.
+sign-off run on the placed DEF. Every CI run starts in an emptied build folder
+(`/var/cache/bsc-ci`). From a fresh clone of commit 209e22d with an empty `HOME` it took 9 min 31 s
+on 8 threads, with other jobs on the machine (run r14).
 
 The project needs the machine's `signoff` command, which is its sign-off; only SIGNOFF PASS
 is signed off. The synthesis, layout, simulation and equivalence tools, their versions and
@@ -77,12 +131,12 @@ OpenROAD-flow-scripts with the ASAP7 platform, made into seven metals at build t
 
 | folder | contents |
 |---|---|
-| `doc/` | the plan (specification, floorplan, clocking), the interface note, integration notes, the design review |
+| `doc/` | the plan (specification, floorplan, clocking), the interface note, integration notes, the design review, the release notes |
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `model/` | the bit-exact reference model, its checks and the case generator |
 | `tb/`, `tests/` | the testbench, its macro model, the cases and the bad inputs of the own checks |
 | `constraints/` | the SDC for the functional and shift modes |
 | `flow/` | floorplan, pins, grid, scan, clock tree, routing hooks and the own checks |
-| `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `signoff/` | the sign-off configuration and the locked limits |
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/` | everything that names a particular tool |
