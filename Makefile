@@ -560,3 +560,25 @@ include $(ROOT)/tools/checks.mk
 
 clean:
 	rm -rf $(BUILD)/bsc
+
+# ECO 1
+# Release 1.1 takes a late function change as an ECO on the routed database of release 1.0.
+# The RTL, bench and model of 1.0 stay as they are; eco/eco1.patch is applied to a copy of them
+# under the build folder, which the ECO's design description (eco/eco1.design.json) names.
+ECO_DIR := $(BUILD)/eco1
+ECO_SRC := $(ECO_DIR)/src
+
+.PHONY: eco-src
+
+eco-src: $(ECO_SRC)/.done
+
+$(STAMP_DIR)/eco-src: eco/eco1.patch $(RTL_FILES) tb/bsc_tb.sv $(wildcard model/*.py) $(wildcard tests/cases/*) FORCE
+	+$(call write_stamp,eco1,,$(ECO_SRC)/.done)
+
+$(ECO_SRC)/.done: $(STAMP_DIR)/eco-src
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	patch -p1 -s -d $(ECO_SRC) < eco/eco1.patch
+	touch $@
