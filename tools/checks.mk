@@ -5,6 +5,7 @@ EQCHECK    = eqcheck
 REAL_BUILD = $(shell readlink -f $(BUILD))
 EQUIV_DIR  = $(REAL_BUILD)/bsc/equiv
 EQUIV_LIB  = $(REAL_BUILD)/platform/asap7_m7/lib/NLDM
+EQUIV_HINTS ?= $(REAL_BUILD)/bsc/synth/stages
 
 comma := ,
 empty :=
@@ -18,7 +19,7 @@ equiv_reference_command = $(GATESYN) ref --top bsc --lib $(EQUIV_LIB)/fakeram_25
   --threads $(THREADS) --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
 
 equiv_job_command = sed -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(patsubst %,'%',$(EQUIV_LIBERTY))))|" \
-  -e "s|@HINTS@|$(REAL_BUILD)/bsc/synth/stages|" -e "s|@THREADS@|$(THREADS)|" \
+  -e "s|@HINTS@|$(EQUIV_HINTS)|" -e "s|@THREADS@|$(THREADS)|" \
   $(ROOT)/tools/eqcheck_job.yaml > $(EQUIV_DIR)/job.yaml
 
 equiv_command = cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml

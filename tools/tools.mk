@@ -28,3 +28,19 @@ layout_session = $(LAYPNR) -threads $(THREADS) -exit
 
 # Stamps record the version, so that a new release redoes the stages it runs.
 layout_version = $(shell $(LAYPNR) --version)
+
+# ECO 1
+# The changed copy is synthesized by the same script, and the stock flow's final stage runs on the
+# ECO's routed database in a work folder of its own.
+eco_synth_command = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) $(GATESYN) $(ROOT)/tools/synth.tcl $(ECO_SYNTH) \
+  $(SYNTH_SDC) $(ECO_RTL_FILES)
+
+ECO_ORFS_RESULTS = $(ECO_DIR)/orfs/results/asap7/bsc/base
+
+eco_orfs_command = $(MAKE) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+  WORK_HOME=$(ECO_DIR)/orfs \
+  BSC_BUILD=$(BUILD) \
+  OPENROAD_EXE=$(LAYPNR) \
+  NUM_CORES=$(THREADS) \
+  $(foreach file,1_2_yosys.v 1_2_yosys.sdc 5_route.odb 5_route.sdc,-o $(ECO_ORFS_RESULTS)/$(file))
