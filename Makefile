@@ -375,6 +375,7 @@ signoff: final
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FINAL_DIR)/bsc.v
 	$(MAKE) --no-print-directory checks
 	$(PYTHON) flow/check_floorplan.py --def $(FINAL_DIR)/bsc.def
+	$(MAKE) --no-print-directory eco-signoff
 
 # IR DROP
 # The flow's own static analysis of both rails, fed at the block's M7 pins as sign-off feeds
@@ -581,4 +582,117 @@ $(ECO_SRC)/.done: $(STAMP_DIR)/eco-src
 	cp -r rtl tb model $(ECO_SRC)/
 	cp -r tests/cases $(ECO_SRC)/tests/
 	patch -p1 -s -d $(ECO_SRC) < eco/eco1.patch
-	touch $@
+	cd $(ECO_SRC) && find . -type f ! -name .done | LC_ALL=C sort | xargs sha256sum > .done
+
+# ECO SYNTHESIS
+# The changed copy goes through the project's synthesis script as it stands.
+ECO_SYNTH     := $(ECO_DIR)/synth
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ROOT)/design.json'))['files']))"))
+
+.PHONY: eco-synth eco-diff eco-route eco-final eco eco-signoff
+
+eco-synth: $(ECO_SYNTH)/bsc.v
+
+$(STAMP_DIR)/eco-synth: $(ECO_SRC)/.done $(PLATFORM_DIR)/.done $(SYNTH_SDC) constraints/bsc_ports.tcl tools/synth.tcl FORCE
+	+$(call write_stamp,$(synth_version),,$(ECO_SYNTH)/bsc.v)
+
+$(ECO_SYNTH)/bsc.v: $(STAMP_DIR)/eco-synth
+	rm -rf $(ECO_SYNTH)
+	mkdir -p $(ECO_SYNTH)
+	$(eco_synth_command) > $(ECO_SYNTH)/synth.log 2>&1 || (tail -20 $(ECO_SYNTH)/synth.log; exit 1)
+
+# ECO DIFFERENCE
+# The registers whose next state changed, between the routed database's netlist and the changed
+# synthesis, and the netlist patch that brings in their new cones and the new registers.
+ECO_PATCH_DIR := $(ECO_DIR)/patch
+ECO_LIBS       = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT RVT SLVT,                    $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))                  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+eco-diff: $(ECO_PATCH_DIR)/patch.tcl
+
+$(STAMP_DIR)/eco-diff: $(ECO_SYNTH)/bsc.v $(ROUTE_DIR)/bsc.v flow/eco_diff.py $(PLATFORM_DIR)/.done FORCE
+	+$(call write_stamp,eco1,,$(ECO_PATCH_DIR)/patch.tcl)
+
+$(ECO_PATCH_DIR)/patch.tcl: $(STAMP_DIR)/eco-diff
+	rm -rf $(ECO_PATCH_DIR)
+	mkdir -p $(ECO_PATCH_DIR)
+	$(PYTHON) flow/eco_diff.py --old $(ROUTE_DIR)/bsc.v --new $(ECO_SYNTH)/bsc.v $(addprefix --lib ,$(ECO_LIBS)) \
+	  --work $(ECO_PATCH_DIR) --tcl $@.new --report $(ECO_PATCH_DIR)/report.txt
+	mv $@.new $@
+
+# ECO ROUTE
+# The patch on the routed database of release 1.0, with every cell of it held in place.
+ECO_ROUTE := $(ECO_DIR)/route
+ECO_FILL   = $(foreach flavour,L R SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour))
+
+eco-route: $(ECO_ROUTE)/bsc.def
+
+$(STAMP_DIR)/eco-route: $(ECO_PATCH_DIR)/patch.tcl $(ROUTE_DIR)/bsc.def $(PLACE_DIR)/scan_chains.txt flow/eco.tcl \
+                        flow/global_route_layers.tcl flow/export_def.tcl $(LAYOUT_INPUTS) FORCE
+	+$(call write_stamp,$(LAYOUT_SETTINGS),,$(ECO_ROUTE)/bsc.def)
+
+$(ECO_ROUTE)/bsc.def: $(STAMP_DIR)/eco-route
+	rm -rf $(ECO_ROUTE)
+	mkdir -p $(ECO_ROUTE)
+	PLATFORM_DIR=$(PLATFORM_DIR) START_ODB=$(ORFS_RESULTS)/5_route.odb SDC=$(FLOW_SDC) \
+	  PATCH_TCL=$(ECO_PATCH_DIR)/patch.tcl REMOVED=$(ECO_ROUTE)/removed.txt ADDED=$(ECO_ROUTE)/added.txt \
+	  CHAINS_IN=$(PLACE_DIR)/scan_chains.txt CHAINS_OUT=$(ECO_ROUTE)/scan_chains.txt \
+	  FILL_CELLS="$(ECO_FILL)" ECO_ODB=$(ECO_ROUTE)/eco.odb \
+	  $(layout_session) flow/eco.tcl > $(ECO_ROUTE)/eco.log 2>&1 || (tail -20 $(ECO_ROUTE)/eco.log; exit 1)
+	grep "^eco:" $(ECO_ROUTE)/eco.log | grep -v " on chain "
+	ODB=$(ECO_ROUTE)/eco.odb DEF=$@ NETLIST=$(ECO_ROUTE)/bsc.v $(layout_session) flow/export_def.tcl
+
+# ECO FINAL
+# The flow's final stage on the ECO's database, then its timing report and its picture.
+ECO_FINAL := $(ECO_DIR)/final
+
+eco-final: $(ECO_FINAL)/bsc.gds
+
+$(STAMP_DIR)/eco-final: $(ECO_ROUTE)/bsc.def flow/eco_image.tcl flow/read_placed.tcl \
+                        flow/read_layout.tcl flow/report_layout.tcl $(LAYOUT_INPUTS) FORCE
+	+$(call write_stamp,$(LAYOUT_SETTINGS),,$(ECO_FINAL)/bsc.gds)
+
+$(ECO_FINAL)/bsc.gds: $(STAMP_DIR)/eco-final
+	rm -rf $(ECO_DIR)/orfs $(ECO_FINAL)
+	mkdir -p $(ECO_ORFS_RESULTS) $(ECO_FINAL)
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2_yosys.sdc $(ORFS_RESULTS)/5_route.sdc $(ECO_ORFS_RESULTS)/
+	cp $(ECO_ROUTE)/eco.odb $(ECO_ORFS_RESULTS)/5_route.odb
+	$(eco_orfs_command) finish
+	cp $(ECO_ORFS_RESULTS)/6_final.def $(ECO_FINAL)/bsc.def
+	cp $(ECO_ORFS_RESULTS)/6_final.v $(ECO_FINAL)/bsc.v
+	cp $(ECO_ROUTE)/scan_chains.txt $(ECO_FINAL)/scan_chains.txt
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ECO_FINAL)/bsc.def SDC=$(FLOW_SDC) PARASITICS=extracted SPEF=$(ECO_FINAL)/bsc.spef \
+	  openroad -threads $(THREADS) -exit flow/report_layout.tcl > $(ECO_FINAL)/timing.rpt 2>&1 \
+	  || (tail -20 $(ECO_FINAL)/timing.rpt; exit 1)
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ECO_FINAL)/bsc.def IMAGE=$(ECO_FINAL)/bsc.png CELLS=$(ECO_ROUTE)/added.txt \
+	  QT_QPA_PLATFORM=offscreen openroad -gui flow/eco_image.tcl > $(ECO_FINAL)/image.log 2>&1
+	cp $(ECO_ORFS_RESULTS)/6_final.gds $@
+
+eco: $(ECO_FINAL)/bsc.gds
+
+# ECO SIGN-OFF
+# The frozen table must list exactly what this ECO removed and added. Then the sign-off command
+# on the ECO's configuration, and the project's own scripts on its layout and the changed RTL.
+ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/bsc_eco1
+ECO_FROZEN       = $(PYTHON) flow/eco_frozen.py --removed $(ECO_ROUTE)/removed.txt --added $(ECO_ROUTE)/added.txt \
+                     --start build/bsc/route/bsc.def --config signoff/bsc_eco1.toml
+
+.PHONY: eco-frozen eco-checks
+
+eco-frozen: $(ECO_FINAL)/bsc.gds
+	$(ECO_FROZEN)
+
+eco-checks: $(ECO_FINAL)/bsc.gds
+	$(ECO_FROZEN) --check
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO_FINAL)/bsc.v SCAN_CHAINS=$(ECO_FINAL)/scan_chains.txt \
+	  SCAN_DIR=$(ECO_DIR)/scan
+	$(MAKE) --no-print-directory xcheck xcheck-netlist XCHECK_NETLIST=$(ECO_FINAL)/bsc.v XCHECK_DIR=$(ECO_DIR)/xcheck \
+	  RTL_FILES="$(ECO_RTL_FILES)"
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_FINAL)/bsc.v EQUIV_DIR=$(REAL_BUILD)/eco1/equiv \
+	  EQUIV_HINTS=$(REAL_BUILD)/eco1/synth/stages RTL_FILES="$(ECO_RTL_FILES)"
+	$(MAKE) --no-print-directory checks LAYOUT_DIR=$(ECO_FINAL) LAYOUT_GDS="--gds $(ECO_FINAL)/bsc.gds"
+	$(PYTHON) flow/check_floorplan.py --def $(ECO_FINAL)/bsc.def
+
+eco-signoff: $(ECO_FINAL)/bsc.gds
+	$(ECO_FROZEN) --check
+	signoff run signoff/bsc_eco1.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT)
+	$(MAKE) --no-print-directory eco-checks
