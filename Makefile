@@ -349,7 +349,7 @@ drc-windows:
 
 # CONTINUOUS INTEGRATION
 # The function groups of sign-off come first, then the flow through placement and the placed
-# design's checks.
+# design's checks, and last the ECO's design and bench on its changed copy.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci:
@@ -362,14 +362,19 @@ ci:
 	$(MAKE) --no-print-directory scan-flush xcheck xcheck-netlist checks
 	$(MAKE) --no-print-directory scan-flush-bad xcheck-bad checks-bad check-placed-bad
 	signoff run signoff/bsc.toml --early $(PLACE_DIR)/bsc.def -j $(THREADS)
+	$(MAKE) --no-print-directory eco-src
+	signoff run signoff/bsc_eco1.toml --only design,bench --out $(BUILD)/signoff_ci_eco1 -j $(THREADS)
 
 # SIGN-OFF
 # The whole flow to GDS, the sign-off command on it, then the project's own scripts on the
 # final netlist and layout.
 SIGNOFF_OUT ?= $(BUILD)/signoff/bsc
 
+# SIGNOFF_FLAGS=--release holds both runs to the release bars.
+SIGNOFF_FLAGS ?=
+
 signoff: final
-	signoff run signoff/bsc.toml -j $(THREADS) --out $(SIGNOFF_OUT)
+	signoff run signoff/bsc.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(FINAL_DIR)/bsc.v
 	$(MAKE) --no-print-directory xcheck xcheck-netlist XCHECK_NETLIST=$(FINAL_DIR)/bsc.v
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FINAL_DIR)/bsc.v
@@ -425,30 +430,39 @@ $(STAMP_DIR)/handoff: $(FINAL_DIR)/bsc.gds $(HANDOFF_SDC) flow/pin_order.txt flo
 	  $(SIGNOFF_SDC) $(shell find $(SIGNOFF_IR) -type f 2>/dev/null | LC_ALL=C sort),$(HANDOFF_DIR)/SHA256SUMS)
 
 $(HANDOFF_DIR)/SHA256SUMS: $(STAMP_DIR)/handoff
+	$(MAKE) --no-print-directory handoff-views
+
+# The views of any final layout with its sign-off run; the ECO's are made the same way.
+HANDOFF_LAYOUT ?= $(FINAL_DIR)
+HANDOFF_CONFIG ?= signoff/bsc.toml
+
+.PHONY: handoff-views eco-handoff eco-views
+
+handoff-views:
 	@test -d $(SIGNOFF_IR) || { echo "handoff: no IR report in $(SIGNOFF_IR), so run the sign-off on this layout first" >&2; exit 1; }
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_WORK)/out
-	cp $(FINAL_DIR)/bsc.gds $(FINAL_DIR)/bsc.def $(FINAL_DIR)/bsc.v $(FINAL_DIR)/bsc.spef $(HANDOFF_WORK)/out/
+	cp $(HANDOFF_LAYOUT)/bsc.gds $(HANDOFF_LAYOUT)/bsc.def $(HANDOFF_LAYOUT)/bsc.v $(HANDOFF_LAYOUT)/bsc.spef $(HANDOFF_WORK)/out/
 	cp flow/pin_order.txt flow/make_platform.py $(HANDOFF_WORK)/out/
 	for mode in $(HANDOFF_MODES); do \
-	  PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_DIR)/bsc.def SPEF=$(FINAL_DIR)/bsc.spef SDC=constraints/bsc_$$mode.sdc \
+	  PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(HANDOFF_LAYOUT)/bsc.def SPEF=$(HANDOFF_LAYOUT)/bsc.spef SDC=constraints/bsc_$$mode.sdc \
 	    OUT=$(HANDOFF_WORK)/out/bsc_$$mode.sdc \
 	    openroad -no_splash -threads $(THREADS) -exit flow/write_handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$$mode.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/sdc_$$mode.log; exit 1; }; \
 	done
 	$(MAKE) --no-print-directory check-handoff-sdc HANDOFF_SDC_DIR=$(HANDOFF_WORK)/out HANDOFF_SDC_LOGS=$(HANDOFF_WORK)/sdc_check
 	cp -r $(SIGNOFF_IR) $(HANDOFF_WORK)/out/ir
-	$(PYTHON) flow/ir_readme.py --report $(SIGNOFF_OUT)/report.json --config signoff/bsc.toml \
+	$(PYTHON) flow/ir_readme.py --report $(SIGNOFF_OUT)/report.json --config $(HANDOFF_CONFIG) \
 	  --handoff $(HANDOFF_WORK)/out --out $(HANDOFF_WORK)/out/ir/README.txt
 	grep -v -E '^[[:space:]]*set_driving_cell' $(SYNTH_SDC) > $(HANDOFF_WORK)/bsc_func.sdc
 	cp constraints/bsc_ports.tcl $(HANDOFF_WORK)/
 	for corner in $(VIEW_CORNERS); do \
-	  PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner DEF=$(FINAL_DIR)/bsc.def SPEF=$(FINAL_DIR)/bsc.spef \
+	  PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner DEF=$(HANDOFF_LAYOUT)/bsc.def SPEF=$(HANDOFF_LAYOUT)/bsc.spef \
 	    SDC=$(HANDOFF_WORK)/bsc_func.sdc LIB=$(HANDOFF_WORK)/out/bsc_$$corner.lib \
 	    $(layout_session) flow/write_timing_view.tcl > $(HANDOFF_WORK)/timing_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/timing_$$corner.log; exit 1; }; \
 	done
-	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_DIR)/bsc.def LEF=$(HANDOFF_WORK)/out/bsc.lef \
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(HANDOFF_LAYOUT)/bsc.def LEF=$(HANDOFF_WORK)/out/bsc.lef \
 	  $(layout_session) flow/write_abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/abstract.log; exit 1)
 	PLATFORM_DIR=$(PLATFORM_DIR) LEF=$(HANDOFF_WORK)/out/bsc.lef PIN_ORDER=flow/pin_order.txt \
@@ -499,7 +513,8 @@ check-handoff-sdc-bad:
 VIEWS_CHECK_DIR  = $(BUILD)/bsc/views_check
 INTEGRATION_DIR  = $(BUILD)/bsc/integration
 VIEW_DIR        ?= $(HANDOFF_DIR)
-LAYOUT_NAME     ?= the final layout in $(FINAL_DIR)
+VIEWS_LAYOUT    ?= $(FINAL_DIR)
+LAYOUT_NAME     ?= the final layout in $(VIEWS_LAYOUT)
 NO_DRIVER_SDC    = grep -v -E '^[[:space:]]*set_driving_cell' $(SYNTH_SDC)
 
 check-views:
@@ -512,11 +527,11 @@ check-views:
 	  $(foreach corner,$(VIEW_CORNERS),--corner $(corner):$(VIEW_DIR)/bsc_$(corner).lib:$(VIEWS_CHECK_DIR)/flat_$(corner).tsv)
 
 $(VIEWS_CHECK_DIR)/flat_%.tsv:
-	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$* DEF=$(FINAL_DIR)/bsc.def SPEF=$(FINAL_DIR)/bsc.spef \
+	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$* DEF=$(VIEWS_LAYOUT)/bsc.def SPEF=$(VIEWS_LAYOUT)/bsc.spef \
 	  SDC=$(SYNTH_SDC) OUT=$(VIEWS_CHECK_DIR)/slews_$*.tsv \
 	  openroad -threads 1 -exit flow/pin_slews.tcl > $(VIEWS_CHECK_DIR)/slews_$*.log 2>&1 \
 	  || (tail -20 $(VIEWS_CHECK_DIR)/slews_$*.log; exit 1)
-	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$* DEF=$(FINAL_DIR)/bsc.def SPEF=$(FINAL_DIR)/bsc.spef \
+	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$* DEF=$(VIEWS_LAYOUT)/bsc.def SPEF=$(VIEWS_LAYOUT)/bsc.spef \
 	  SDC=$(VIEWS_CHECK_DIR)/bsc_func.sdc SLEWS=$(VIEWS_CHECK_DIR)/slews_$*.tsv OUT=$@ \
 	  openroad -threads 1 -exit flow/compare_views.tcl > $(VIEWS_CHECK_DIR)/flat_$*.log 2>&1 \
 	  || (tail -20 $(VIEWS_CHECK_DIR)/flat_$*.log; exit 1)
@@ -649,7 +664,7 @@ eco-final: $(ECO_FINAL)/bsc.gds
 
 $(STAMP_DIR)/eco-final: $(ECO_ROUTE)/bsc.def flow/eco_image.tcl flow/read_placed.tcl \
                         flow/read_layout.tcl flow/report_layout.tcl $(LAYOUT_INPUTS) FORCE
-	+$(call write_stamp,$(LAYOUT_SETTINGS),,$(ECO_FINAL)/bsc.gds)
+	+$(call write_stamp,$(LAYOUT_SETTINGS),$(ECO_ROUTE)/scan_chains.txt $(ECO_ROUTE)/added.txt,$(ECO_FINAL)/bsc.gds)
 
 $(ECO_FINAL)/bsc.gds: $(STAMP_DIR)/eco-final
 	rm -rf $(ECO_DIR)/orfs $(ECO_FINAL)
@@ -690,9 +705,18 @@ eco-checks: $(ECO_FINAL)/bsc.gds
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_FINAL)/bsc.v EQUIV_DIR=$(REAL_BUILD)/eco1/equiv \
 	  EQUIV_HINTS=$(REAL_BUILD)/eco1/synth/stages RTL_FILES="$(ECO_RTL_FILES)"
 	$(MAKE) --no-print-directory checks LAYOUT_DIR=$(ECO_FINAL) LAYOUT_GDS="--gds $(ECO_FINAL)/bsc.gds"
-	$(PYTHON) flow/check_floorplan.py --def $(ECO_FINAL)/bsc.def
+	$(PYTHON) flow/check_floorplan.py --def $(ECO_FINAL)/bsc.def --chains $(ECO_FINAL)/scan_chains.txt
+
+# The ECO layout's hand-off views, from its sign-off run.
+eco-handoff: $(ECO_FINAL)/bsc.gds
+	$(MAKE) --no-print-directory handoff-views HANDOFF_LAYOUT=$(ECO_FINAL) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
+	  HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_WORK=$(ECO_DIR)/handoff_work HANDOFF_CONFIG=signoff/bsc_eco1.toml
+
+eco-views:
+	$(MAKE) --no-print-directory check-views VIEWS_LAYOUT=$(ECO_FINAL) VIEW_DIR=$(ECO_DIR)/handoff \
+	  VIEWS_CHECK_DIR=$(ECO_DIR)/views_check
 
 eco-signoff: $(ECO_FINAL)/bsc.gds
 	$(ECO_FROZEN) --check
-	signoff run signoff/bsc_eco1.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT)
+	signoff run signoff/bsc_eco1.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(ECO_SIGNOFF_OUT)
 	$(MAKE) --no-print-directory eco-checks

@@ -178,7 +178,7 @@ set chains {}
 set chain_file [open $::env(CHAINS_IN)]
 while {[gets $chain_file line] >= 0} {
   if {[string match "#*" $line]} continue
-  lassign $line chain position inverts clock name
+  lassign [split $line " "] chain position inverts clock name
   dict lappend chains $chain [list $name $inverts $clock]
 }
 close $chain_file
@@ -240,6 +240,48 @@ foreach {chain entries} $chains {
 }
 close $chain_file
 
+# TAPS
+# A net of release 1.0 that a new cone taps gets the new cone's wire too. Where the net carries
+# a path of under 120 ps setup slack at SS, the new loads go behind a buffer at the net's driver,
+# so that the old path sees one short stub.
+estimate_parasitics -placement
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set tap_buffers {}
+set tapped {}
+foreach inst $eco_new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+    if {[string match "$eco_prefix*" [$net getName]]} continue
+    dict lappend tapped [$net getName] $iterm
+  }
+}
+foreach {name loads} $tapped {
+  set net [$block findNet $name]
+  set source [eco::driver $net]
+  if {$source eq ""} continue
+  set driver_inst [$source getInst]
+  if {[$driver_inst getMaster] eq "NULL" || ![$driver_inst isPlaced]} continue
+  set pin [get_pins -quiet "[$driver_inst getName]/[[$source getMTerm] getName]"]
+  if {$pin eq ""} continue
+  set slack [get_property $pin slack_max]
+  if {$slack eq "INF" || $slack > 120.0} continue
+  set buffer [odb::dbInst_create $block $buffer_master "${eco_prefix}_tap_[llength $tap_buffers]"]
+  set stub [odb::dbNet_create $block "${eco_prefix}_tap_net_[llength $tap_buffers]"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $stub
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $stub
+  $buffer setLocation {*}[center $driver_inst]
+  $buffer setPlacementStatus PLACED
+  lappend tap_buffers $buffer
+}
+lappend eco_new_insts {*}$tap_buffers
+set new_cells [concat $eco_new_insts $eco_new_registers]
+puts "eco: [llength $tap_buffers] tapped nets of under 120 ps slack take their new loads behind a buffer"
+
 global_connect
 
 # PLACEMENT
@@ -281,8 +323,12 @@ puts "eco: [dict size $changed_nets] nets open to repair"
 
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
+# Nets of release 1.0 that the new cones tap carry paths of that release too. The margin keeps
+# those paths at the release's worst slack (+73.8 ps at SS), not just above zero.
+repair_timing -setup -setup_margin 0.080 -sequence "unbuffer,sizeup,swap,buffer"
 repair_timing -hold -hold_margin 0.005
+unset_dont_touch [get_nets *]
+unset_dont_touch [get_cells *]
 detailed_placement
 check_placement -verbose
 foreach inst $held { $inst setPlacementStatus PLACED }
@@ -310,6 +356,7 @@ detailed_route -droute_end_iter 64 -verbose 1
 
 # FILL
 filler_placement $::env(FILL_CELLS)
+global_connect
 check_placement
 
 # CHECK

@@ -1083,6 +1083,7 @@ def main():
     out.append("set eco_new_insts {}")
     out.append("set eco_new_registers {}")
     out.append("set eco_rewired {}")
+    out.append(f"set eco_prefix {args.prefix}")
     for net in patch.nets:
         out.append(f"lappend eco_new_nets [odb::dbNet_create $eco_block {tcl_word(db_name(net))}]")
 

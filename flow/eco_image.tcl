@@ -10,8 +10,9 @@ set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]
 set cells [open $::env(CELLS)]
 set box {}
 while {[gets $cells line] >= 0} {
-  set inst [$block findInst [lindex $line 0]]
-  if {$inst eq "NULL"} { error "eco_image: no instance [lindex $line 0]" }
+  set name [lindex [split $line " "] 0]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco_image: no instance $name" }
   gui::highlight_inst [$inst getName] 0
   set bbox [$inst getBBox]
   if {$box eq ""} {
