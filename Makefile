@@ -691,13 +691,23 @@ ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/bsc_eco1
 ECO_FROZEN       = $(PYTHON) flow/eco_frozen.py --removed $(ECO_ROUTE)/removed.txt --added $(ECO_ROUTE)/added.txt \
                      --start build/bsc/route/bsc.def --config signoff/bsc_eco1.toml
 
-.PHONY: eco-frozen eco-checks
+.PHONY: eco-frozen eco-frozen-bad eco-checks
+
+# With one removed cell left out of its list, the frozen table no longer matches and the check
+# must fail.
+eco-frozen-bad: $(ECO_FINAL)/bsc.gds
+	mkdir -p $(ECO_DIR)/frozen_bad
+	sed 1d $(ECO_ROUTE)/removed.txt > $(ECO_DIR)/frozen_bad/removed.txt
+	if $(PYTHON) flow/eco_frozen.py --check --removed $(ECO_DIR)/frozen_bad/removed.txt --added $(ECO_ROUTE)/added.txt \
+	  --start build/bsc/route/bsc.def --config signoff/bsc_eco1.toml; then \
+	  echo "eco-frozen-bad: the check passed with a removed cell missing"; exit 1; fi
 
 eco-frozen: $(ECO_FINAL)/bsc.gds
 	$(ECO_FROZEN)
 
 eco-checks: $(ECO_FINAL)/bsc.gds
 	$(ECO_FROZEN) --check
+	$(MAKE) --no-print-directory eco-frozen-bad
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO_FINAL)/bsc.v SCAN_CHAINS=$(ECO_FINAL)/scan_chains.txt \
 	  SCAN_DIR=$(ECO_DIR)/scan
 	$(MAKE) --no-print-directory xcheck xcheck-netlist XCHECK_NETLIST=$(ECO_FINAL)/bsc.v XCHECK_DIR=$(ECO_DIR)/xcheck \

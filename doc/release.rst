@@ -4,12 +4,12 @@ Uzhhorod-BSC release 1.0
 Release 1.0 is the first hand-off of ``bsc``, the PRS receive-beam sweep and selection
 controller: one flat block of 47,567 cells and 22 fakeram_256x64 macros on ASAP7 with M8 and
 M9 removed, at 860.16 MHz. It was built and signed off from commit f7b3407 in a fresh clone
-with an empty build folder (run r11). The annotated tag ``v1.0`` stands on the commit that
-adds these notes. Between f7b3407 and the tag, the commits add the README, the run records
+with an empty build folder (run r11). The release is commit cc4f6f5, which adds these notes.
+Between f7b3407 and cc4f6f5, the commits add the README, the run records
 r11 to r15, tool logs and the mutant proofs (``tests/mutants/`` and the make targets
 ``mutant-proofs`` and ``mutant-proofs-bad``); none of them is read by ``make signoff`` or
-``make handoff``. ``make final`` in a fresh clone of commit 209e22d, whose build inputs the
-tag carries unchanged, gave a final DEF equal to that of run r11 (sha256 6007f70020725177...;
+``make handoff``. ``make final`` in a fresh clone of commit 209e22d, whose build inputs
+cc4f6f5 carries unchanged, gave a final DEF equal to that of run r11 (sha256 6007f70020725177...;
 run r14).
 
 Contents
@@ -98,7 +98,7 @@ Known limits
 Rebuilding
 ----------
 
-From a clone of the tagged commit, with ``build/`` a link to an empty folder::
+From a clone of commit cc4f6f5, with ``build/`` a link to an empty folder::
 
     make signoff     # the flow to GDS, the sign-off run and the project's own scripts
     make handoff     # the views above, checked

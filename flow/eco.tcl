@@ -133,8 +133,9 @@ close $removed_file
 puts "eco: [llength $removed] gates removed"
 
 # SCAN AND CLOCK
-# A new register becomes a scan flop on the core_clk chain of its nearest scan flop, just before
-# it, with that flop's scan enable. Its clock is the nearest core_clk leaf buffer.
+# A new register becomes a scan flop just before its nearest scan flop on the shortest core_clk
+# chain, with that flop's scan enable, so that the core chains stay within one flop of each
+# other. Its clock is the nearest core_clk leaf buffer.
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -196,8 +197,14 @@ foreach {chain entries} $chains {
 
 foreach flop $eco_new_registers {
   set here [center $flop]
+  set shortest ""
+  foreach {chain entries} $chains {
+    if {[lindex $entries 0 2] ne "core_clk"} continue
+    if {$shortest eq "" || [llength $entries] < $shortest} { set shortest [llength $entries] }
+  }
   set best ""
   foreach {chain entries} $chains {
+    if {[llength $entries] != $shortest} continue
     set position 0
     foreach entry $entries {
       lassign $entry name inverts clock
@@ -313,12 +320,18 @@ foreach inst $new_cells {
 foreach inst $eco_rewired {
   dict set changed_nets [[[$inst findITerm D] getNet] getName] 1
 }
-set touch_free {}
-foreach name [dict keys $changed_nets] { lappend touch_free [get_nets -quiet $name] }
-set_dont_touch [get_nets *]
-set_dont_touch [get_cells *]
-unset_dont_touch $touch_free
-foreach inst $new_cells { unset_dont_touch [get_cells [$inst getName]] }
+proc open_to_repair {block start_insts changed_nets} {
+  set_dont_touch [get_nets *]
+  set_dont_touch [get_cells *]
+  foreach name [dict keys $changed_nets] {
+    set net [get_nets -quiet $name]
+    if {$net ne ""} { unset_dont_touch $net }
+  }
+  foreach inst [$block getInsts] {
+    if {![dict exists $start_insts [$inst getName]]} { unset_dont_touch [get_cells [$inst getName]] }
+  }
+}
+open_to_repair $block $start_insts $changed_nets
 puts "eco: [dict size $changed_nets] nets open to repair"
 
 estimate_parasitics -placement
@@ -351,6 +364,31 @@ foreach name [dict keys $changed_nets] {
   incr rerouted
 }
 puts "eco: $rerouted nets to route"
+global_route -end_incremental
+
+# REPAIR ON GLOBAL ROUTES
+# Placement parasitics miss the detours of the new wires, so setup and hold are repaired once
+# more on the global routes, again on the touched nets alone.
+estimate_parasitics -global_routing
+global_route -start_incremental
+foreach inst $held { $inst setPlacementStatus FIRM }
+foreach inst [$block getInsts] {
+  if {[dict exists $start_insts [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND CLOCK} && [[$iterm getMTerm] getName] ne "CLK"} {
+      dict set changed_nets [$net getName] 1
+    }
+  }
+}
+open_to_repair $block $start_insts $changed_nets
+repair_timing -setup -setup_margin 0.080 -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -hold -hold_margin 0.010
+unset_dont_touch [get_nets *]
+unset_dont_touch [get_cells *]
+detailed_placement
+check_placement -verbose
+foreach inst $held { $inst setPlacementStatus PLACED }
 global_route -end_incremental
 detailed_route -droute_end_iter 64 -verbose 1
 

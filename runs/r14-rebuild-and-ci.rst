@@ -1,7 +1,7 @@
 r14: the release's build inputs rebuilt, and the landing check
 ==============================================================
 
-Commit 209e22d carries every build input of release 1.0 as the tag does: after it, only the
+Commit 209e22d carries every build input of release 1.0 as commit cc4f6f5 does: after it, only the
 README, the release notes and run records change. Two runs in fresh clones of it, side by
 side, with other jobs on the machine:
 

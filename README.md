@@ -50,10 +50,9 @@ Release 1.0 is signed off: the release run r11 gave SIGNOFF PASS with the releas
 a fresh clone in an empty build folder, and the project's own scripts (scan flush, X check
 after reset, equivalence of the final netlist, grid share, layers, SLVT share, floorplan,
 the hand-off SDC read back, the timing views against flat timing) passed on the same layout.
-The release notes are in `doc/release.rst`, and the tag `v1.0` marks the release commit,
-which adds notes, run records and the mutant proofs to the built commit f7b3407; a fresh
-clone of commit 209e22d, whose build inputs the tag carries unchanged, rebuilt the same
-final DEF (run r14). The RTL is frozen at commit e3f011e with a core of 300.78 x 148.23 um
+The release notes are in `doc/release.rst`. Release 1.0 is commit cc4f6f5, which adds notes,
+run records and the mutant proofs to the built commit f7b3407; a fresh clone of commit
+209e22d, whose build inputs cc4f6f5 carries unchanged, rebuilt the same final DEF (run r14). The RTL is frozen at commit e3f011e with a core of 300.78 x 148.23 um
 and a die of 305.10 x 152.55 um.
 
 Open, and not checked or resting on an estimate:
