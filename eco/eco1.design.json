@@ -55,18 +55,18 @@
     ],
     "seconds": null,
     "plusargs": [
-      "+test=workload",
-      "+test=combs",
-      "+test=close",
-      "+test=rescan",
-      "+test=fullscale",
-      "+test=backpressure",
-      "+test=late",
-      "+test=core_reset",
-      "+test=ctrl_reset",
-      "+test=both_reset +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=windows",
-      "+test=sweep"
+      "+test=workload +cases=build/eco1/src/tests/cases",
+      "+test=combs +cases=build/eco1/src/tests/cases",
+      "+test=close +cases=build/eco1/src/tests/cases",
+      "+test=rescan +cases=build/eco1/src/tests/cases",
+      "+test=fullscale +cases=build/eco1/src/tests/cases",
+      "+test=backpressure +cases=build/eco1/src/tests/cases",
+      "+test=late +cases=build/eco1/src/tests/cases",
+      "+test=core_reset +cases=build/eco1/src/tests/cases",
+      "+test=ctrl_reset +cases=build/eco1/src/tests/cases",
+      "+test=both_reset +verilator+rand+reset+2 +verilator+seed+7 +cases=build/eco1/src/tests/cases",
+      "+test=windows +cases=build/eco1/src/tests/cases",
+      "+test=sweep +cases=build/eco1/src/tests/cases"
     ]
   },
   "spec": "doc/interface.rst",
