@@ -65,7 +65,7 @@
       "+test=core_reset +cases=build/eco1/src/tests/cases",
       "+test=ctrl_reset +cases=build/eco1/src/tests/cases",
       "+test=both_reset +verilator+rand+reset+2 +verilator+seed+7 +cases=build/eco1/src/tests/cases",
-      "+test=windows +cases=build/eco1/src/tests/cases",
+      "+test=windows +then=best +cases=build/eco1/src/tests/cases",
       "+test=sweep +cases=build/eco1/src/tests/cases"
     ]
   },
