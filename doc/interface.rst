@@ -294,8 +294,8 @@ Register map
    * - 0x0000
      - ``ID``
      - RO
-     - 0xB5C0_01nn
-     - [31:16] 0xB5C0, [15:8] version 1, [7:0] ``BUTTERFLY_ENGINES``
+     - 0xB5C0_02nn
+     - [31:16] 0xB5C0, [15:8] version (2 from release 1.1, 1 in release 1.0), [7:0] ``BUTTERFLY_ENGINES``
    * - 0x0004
      - ``STATUS``
      - RO
@@ -305,7 +305,7 @@ Register map
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - [0] report queued, [1] report dropped, [2] spacing, [3] late or hold command, [4] framing
+     - [0] report queued, [1] report dropped, [2] spacing, [3] late or hold command, [4] framing, [5] best beam changed (new in release 1.1)
    * - 0x000C
      - ``IRQ_ENABLE``
      - RW
@@ -361,6 +361,11 @@ Register map
      - RO
      - 0
      - [5:0] the panel's current beam
+   * - 0x0038
+     - ``BEST_CHANGED``
+     - W1C
+     - 0
+     - [15:0] bit t is set when an update or a rescan changes ``BEST`` [t] (new in release 1.1)
    * - 0x0100 + 8t
      - ``TRP_CFG0`` [t]
      - RW
@@ -397,11 +402,35 @@ Register map
 comb 4 with 4 or 12, comb 6 with 6 or 12, comb 12 with 12), a comb offset not below the comb
 size, and ``prb`` outside 24 to 272 or not a multiple of 4. ``DETECT`` rejects ``nw`` outside 4 to 10.
 
+Release 1.0 answers any access to 0x0038 with SLVERR and has bits 4:0 of ``IRQ_STATUS`` and
+``IRQ_ENABLE`` only, with bit 5 read as 0 and ignored on write.
+
 Queue: ``DESC_START`` writes push into a queue of 4. A push into a full queue gets SLVERR
 and is lost. A descriptor leaves the queue when its last beat is accepted.
 
 Interrupt: ``ctrl_irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. It follows a
 change within 3 ``ctrl_clk`` cycles.
+
+Best beam changes (new in release 1.1): an update or a rescan of TRP t that writes ``BEST`` [t]
+with a beam or a valid bit other than the one it held sets bit t of ``BEST_CHANGED`` and bit 5
+of ``IRQ_STATUS`` in the same cycle. Nothing else sets them. A late or hold repetition has
+no update, an update that leaves the best beam and its valid bit as they were sets nothing
+even when the filtered powers change, and neither a tracker window write nor the tracker
+clear after a core reset moves ``BEST``. Both registers are write-one-to-clear, and a bit
+written as 0 keeps its value. When two requests meet on one of these bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - meeting
+     - outcome
+   * - a change of ``BEST`` [t] and a write of 1 to the same bit in the same cycle
+     - the bit is set, because the event wins over the clear. Every bit of ``IRQ_STATUS``
+       follows the same rule, in release 1.0 as well.
+   * - a core reset
+     - both registers are cleared
+   * - a control reset
+     - both registers keep their values, as the other status bits do
 
 64-bit windows
 ~~~~~~~~~~~~~~
@@ -444,7 +473,8 @@ Window rules:
      - any write
      - SLVERR
 
-A tracker write does not change ``BEST``, which is moved only by updates and rescans.
+A tracker write does not change ``BEST``, which is moved only by updates and rescans, so it
+never sets ``BEST_CHANGED``.
 
 Resets
 ------
@@ -460,7 +490,8 @@ synchronizers, the registered reset tree and the handshake between the domains.
 ``core_rst_n`` alone:
 
 - clears the core: the sequencer, estimate memory control, descriptor queue, tracker
-  control and best beams, scheduler, report FIFO, register file and ``TIME``;
+  control and best beams, scheduler, report FIFO, register file (``IRQ_STATUS`` and
+  ``BEST_CHANGED`` included) and ``TIME``;
 - drops ``s_ready``, ``rpt_valid`` and ``beam_valid`` in the first cycle in which the flag is
   low; a report in progress is cut short;
 - then clears the tracker memory in 256 cycles; ``STATUS.ready`` rises at the end;
@@ -477,7 +508,8 @@ synchronizers, the registered reset tree and the handshake between the domains.
 - lets an access in flight in the core complete there; its response is dropped;
 - after release, keeps the slave's readys low until the core has no access in flight, so
   that an old response can never answer a new access;
-- does not stop the core, which keeps measuring.
+- does not stop the core, which keeps measuring, and clears no core register, so
+  ``IRQ_STATUS`` and ``BEST_CHANGED`` keep their bits.
 
 Both together act as each alone. An access made in the first cycle after the readys rise
 again completes normally.
