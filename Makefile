@@ -684,6 +684,13 @@ $(ECO_FINAL)/bsc.gds: $(STAMP_DIR)/eco-final
 
 eco: $(ECO_FINAL)/bsc.gds
 
+# The ECO layout's pictures for the README and the run record, its cells highlighted.
+.PHONY: eco-picture
+
+eco-picture: $(ECO_FINAL)/bsc.gds
+	convert $(ECO_FINAL)/bsc.png -resize 640x -strip $(ROOT)/doc/bsc_eco1_layout.png
+	convert $(ECO_FINAL)/bsc_eco_cells.png -resize 800x -strip $(ROOT)/doc/bsc_eco1_cells.png
+
 # ECO SIGN-OFF
 # The frozen table must list exactly what this ECO removed and added. Then the sign-off command
 # on the ECO's configuration, and the project's own scripts on its layout and the changed RTL.

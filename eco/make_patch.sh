@@ -8,5 +8,5 @@ for dir in rtl tb model tests/cases; do
   [ -d "$work/$dir" ] || continue
   (cd "$root" && diff -ruN "$dir" "$work/$dir" || true) |
     sed -e "s#^+++ $work/#+++ b/#" -e 's#^--- \([a-z]\)#--- a/\1#' -e 's#^\(---\|+++\) \([^\t]*\)\t.*#\1 \2#' |
-    grep -v '^diff -ruN'
+    sed '/^diff -ruN/d'
 done
