@@ -367,20 +367,25 @@ ci:
 
 # SIGN-OFF
 # The whole flow to GDS, the sign-off command on it, then the project's own scripts on the
-# final netlist and layout.
+# final netlist and layout; signoff-base does this for release 1.0, and signoff goes on with
+# the ECO.
 SIGNOFF_OUT ?= $(BUILD)/signoff/bsc
 
 # SIGNOFF_FLAGS=--release holds both runs to the release bars.
 SIGNOFF_FLAGS ?=
 
-signoff: final
+.PHONY: signoff-base
+
+signoff: signoff-base
+	$(MAKE) --no-print-directory eco-signoff
+
+signoff-base: final
 	signoff run signoff/bsc.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(FINAL_DIR)/bsc.v
 	$(MAKE) --no-print-directory xcheck xcheck-netlist XCHECK_NETLIST=$(FINAL_DIR)/bsc.v
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FINAL_DIR)/bsc.v
 	$(MAKE) --no-print-directory checks
 	$(PYTHON) flow/check_floorplan.py --def $(FINAL_DIR)/bsc.def
-	$(MAKE) --no-print-directory eco-signoff
 
 # IR DROP
 # The flow's own static analysis of both rails, fed at the block's M7 pins as sign-off feeds
