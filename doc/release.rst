@@ -1,5 +1,61 @@
-Uzhhorod-BSC release 1.0
-========================
+Uzhhorod-BSC releases
+=====================
+
+Release 1.1
+-----------
+
+Release 1.1 adds the best-beam change interrupt to the block of release 1.0, as a functional
+ECO on the routed database of 1.0 (runs r16 and r17). Firmware learns that a TRP's best beam
+moved from an interrupt instead of reading ``BEST`` [t] after every report:
+
+- ``BEST_CHANGED`` at 0x0038 (W1C, reset 0): bit t is set when an update or a rescan writes
+  ``BEST`` [t] with another beam or valid bit;
+- ``IRQ_STATUS`` bit 5 is set by the same event for any TRP, and ``IRQ_ENABLE`` bit 5 lets it
+  onto ``ctrl_irq``;
+- ``ID`` reads version 2 in bits 15:8.
+
+The Uzhhorod-BSC interface, section "Register map", gives the rules, and what release 1.0
+does instead. The RTL, bench and model of 1.0 are unchanged in the repository: the change is
+``eco/eco1.patch``, applied to a copy under ``build/eco1/src``, and the layout change is the
+ECO stage (``make eco``), which runs on 1.0's routed database. ``make signoff`` builds and signs
+off both designs, 1.0 with ``signoff/bsc.toml`` and 1.1 with ``signoff/bsc_eco1.toml``.
+
+RELEASE_1_1_BUILT
+
+Contents of 1.1
+~~~~~~~~~~~~~~~
+
+``make eco-handoff`` writes the same views as ``make handoff`` (the table of release 1.0
+below) for the ECO layout into ``build/eco1/handoff/``, from the ECO's sign-off run, and
+``make eco-views`` compares its timing views with flat timing. The ECO layout keeps every
+pin, the pin order, the outline and the LEF abstract of release 1.0.
+
+Figures of 1.1
+~~~~~~~~~~~~~~
+
+RELEASE_1_1_FIGURES
+
+Known limits of 1.1
+~~~~~~~~~~~~~~~~~~~
+
+The limits of release 1.0 below hold for 1.1 as well, and these are new:
+
+- The ECO's global route left an overflow of 102 tracks on its changed nets before it
+  rerouted them with the nets around the congestion, and that reroute also took the wires of
+  201 unchanged nets, so sign-off counts more rerouted nets than nets whose pins changed. The
+  new cells lie along the west edge of estimate bank 12, next to the gcell column that was
+  already over capacity in 1.0.
+- The query that finds the changed registers pairs registers by name. A change that renames
+  a register, moves logic across a register, or changes a port or a macro pin stops the ECO
+  stage instead of being patched.
+- The bench checks ``BEST_CHANGED`` and ``IRQ_STATUS`` bit 5 across a control reset with the
+  interrupt disabled. With the interrupt enabled, the 1.0 bench expects ``ctrl_irq`` to fall
+  one control edge earlier than the RTL drives it, and the interface note gives no bound, so
+  that case is not checked. The clear of ``IRQ_STATUS`` bit 1 (report dropped) is not
+  exercised by any run.
+
+Release 1.0
+-----------
 
 Release 1.0 is the first hand-off of ``bsc``, the PRS receive-beam sweep and selection
 controller: one flat block of 47,567 cells and 22 fakeram_256x64 macros on ASAP7 with M8 and
@@ -13,7 +69,7 @@ cc4f6f5 carries unchanged, gave a final DEF equal to that of run r11 (sha256 600
 run r14).
 
 Contents
---------
+~~~~~~~~
 
 ``make handoff`` writes the views into ``build/bsc/handoff/``, and ``SHA256SUMS`` there lists
 every file with its checksum.
@@ -40,7 +96,7 @@ every file with its checksum.
      - the static IR report of the sign-off run, with the supply feed and the power it assumes
 
 Figures
--------
+~~~~~~~
 
 From the release run r11 unless a row names another run:
 
@@ -73,7 +129,7 @@ From the release run r11 unless a row names another run:
      - 39 min 5 s (make signoff), then 9 min 51 s (make handoff) and 22 min 38 s (release run)
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 - The SRAM macro has a typical-only Liberty view, derated by 10% at every corner, and no
   power model beyond its Liberty power and the stated 1.5 mW. Paths through it, the power
@@ -96,7 +152,7 @@ Known limits
   change of runs r07 and r12 removed them without giving up setup.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 From a clone of commit cc4f6f5, with ``build/`` a link to an empty folder::
 

@@ -15,3 +15,19 @@ bsc,setup_slack_ns,0.084521
 bsc,synth_cells,47567
 bsc,timed_endpoints,46078
 bsc,wire_length_um,623767
+bsc_eco1,bench_butterfly_engines,2
+bsc_eco1,bench_measurement_cycles,26934
+bsc_eco1,cell_area_um2,8411.65
+bsc_eco1,core_area_um2,44584.6
+bsc_eco1,die_area_um2,46543
+bsc_eco1,excepted_endpoints,4
+bsc_eco1,exceptions,5
+bsc_eco1,hold_slack_ns,0.005141
+bsc_eco1,max_delays_ns,1.16257
+bsc_eco1,measurement_cycle_engines,53868
+bsc_eco1,period_ns,1.16257
+bsc_eco1,power_mw,107.817
+bsc_eco1,setup_slack_ns,0.074156
+bsc_eco1,synth_cells,47673
+bsc_eco1,timed_endpoints,46150
+bsc_eco1,wire_length_um,644773

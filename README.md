@@ -5,14 +5,18 @@ It takes the FFT's resource elements of the active panel's two polarization stre
 a 4,096-tone channel estimate per stream, transforms it into a delay profile with two radix-2
 butterfly engines, finds the first path, keeps a table of 16 TRPs by 64 receive beams with a
 hysteresis best-beam decision, and sends beam commands to the RF controller and reports to
-the positioning engine. It is one flat block of 47,500 cells and 22 `fakeram_256x64` macros
-on ASAP7 cut to seven metals (M1 to M7), at 860.16 MHz.
+the positioning engine. It is one flat block of 47,600 cells and 22 `fakeram_256x64` macros
+on ASAP7 cut to seven metals (M1 to M7), at 860.16 MHz. Release 1.1 adds an interrupt when a
+TRP's best beam changes (`BEST_CHANGED` at 0x0038, `IRQ_STATUS` bit 5, `ID` version 2), made
+as a functional ECO on the routed database of release 1.0.
 
-![Routed layout](doc/bsc_layout.png)
+![Routed layout](doc/bsc_eco1_layout.png)
 
-The routed block, 305.10 x 152.55 um, from release 1.0 (run r11, built from commit
-f7b3407; the layout is the one of run r10): row S (estimate banks 0 to 7 and the tracker
-macros) along the south edge, row M above the middle band, and every pin on the north edge.
+The routed block of release 1.1, 305.10 x 152.55 um (run r16; release run r17): row S
+(estimate banks 0 to 7 and the tracker macros) along the south edge, row M above the middle
+band, and every pin on the north edge. The 751 cells that the ECO added lie along the west
+edge of estimate bank 12 and south of it, where they are highlighted in
+`doc/bsc_eco1_cells.png`. Release 1.0's layout is `doc/bsc_layout.png`.
 
 ## Targets
 
@@ -110,13 +114,18 @@ content of one of its inputs changes (hash stamps in `build/stamps/`), not its d
 | `make check-handoff-sdc`, `make check-views`, `make integration-figures` | the hand-off SDC read back against the sign-off slacks, the timing views against flat timing, the integration figures |
 | `make picture` | `doc/bsc_layout.png`, scaled from the final stage's picture |
 | `make mutant-proofs`, `make mutant-proofs-bad` | equivalence proofs of the sign-off's surviving mutants with the RTL, and the two bad mutants that must fail |
+| `make eco-src`, `make eco` | release 1.1: the ECO patch applied to a copy of the sources, and the ECO on 1.0's routed database, in `build/eco1/` |
+| `make eco-signoff`, `make eco-checks` | the sign-off command on `signoff/bsc_eco1.toml`, and the project's own scripts on the ECO layout |
+| `make eco-handoff`, `make eco-views` | the hand-off views of the ECO layout, and its timing views against flat timing |
+| `make eco-frozen`, `make eco-frozen-bad`, `make eco-picture` | the frozen table of the ECO configuration, its bad input, the ECO pictures in `doc/` |
 | `make ci` | the landing check (the test command) |
 
 `build/` may be a link to a folder under `/var/cache`. The test command is `make ci`, which
 `.ci/run` calls. It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the flow through placement, the placed-design and floorplan checks, equivalence of
 the placed netlist with the RTL, the scan shift and after-reset simulations, and the early
-sign-off run on the placed DEF. Every CI run starts in an emptied build folder
+sign-off run on the placed DEF, then the design and bench checks of the ECO configuration on
+the patched copy. Every CI run starts in an emptied build folder
 (`/var/cache/bsc-ci`). From a fresh clone of commit 209e22d with an empty `HOME` it took 9 min 31 s
 on 8 threads, with other jobs on the machine (run r14).
 
@@ -136,6 +145,7 @@ OpenROAD-flow-scripts with the ASAP7 platform, made into seven metals at build t
 | `tb/`, `tests/` | the testbench, its macro model, the cases and the bad inputs of the own checks |
 | `constraints/` | the SDC for the functional and shift modes |
 | `flow/` | floorplan, pins, grid, scan, clock tree, routing hooks and the own checks |
-| `signoff/` | the sign-off configuration and the locked limits |
+| `signoff/` | the sign-off configurations of release 1.0 and of the ECO, and the locked limits |
+| `eco/` | the ECO patch of release 1.1 (RTL, bench, model and cases), its design description and the script that writes the patch |
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/` | everything that names a particular tool |
