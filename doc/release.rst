@@ -20,7 +20,12 @@ does instead. The RTL, bench and model of 1.0 are unchanged in the repository: t
 ECO stage (``make eco``), which runs on 1.0's routed database. ``make signoff`` builds and signs
 off both designs, 1.0 with ``signoff/bsc.toml`` and 1.1 with ``signoff/bsc_eco1.toml``.
 
-RELEASE_1_1_BUILT
+Release 1.1 was built in a fresh clone with an empty build folder and signed off from commit
+2f0d483 (run r17): ``make signoff SIGNOFF_FLAGS=--release`` gave SIGNOFF PASS with the release
+bars for both configurations, and the project's own scripts passed on both layouts. The
+release is the commit that adds these notes (see the README's status for its number). In
+that run, release 1.0's final DEF came out equal to that of runs r10, r11 and r14 (sha256
+6007f70020725177...).
 
 Contents of 1.1
 ~~~~~~~~~~~~~~~
@@ -33,7 +38,39 @@ pin, the pin order, the outline and the LEF abstract of release 1.0.
 Figures of 1.1
 ~~~~~~~~~~~~~~
 
-RELEASE_1_1_FIGURES
+From the release run r17, on the ECO layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - verdict
+     - SIGNOFF PASS with the release bars, 30 checks passed, 4 not applicable
+   * - setup slack, worst (func, SS)
+     - +74.2 ps (release 1.0: +73.8 ps)
+   * - hold slack, worst (func, FF)
+     - +5.1 ps (release 1.0: +5.1 ps)
+   * - cells added, removed, resized, moved by the ECO
+     - 751, 428, 0, 0
+   * - nets rerouted
+     - 2,781
+   * - scan chains
+     - 7 core chains of 1,484 or 1,485 flops, 266 on ``ctrl_clk``
+   * - static IR drop VDD / VSS
+     - 1.11% / 1.08%
+   * - power on the workload, TT
+     - 107.8 mW
+   * - router violations, DRC markers judged
+     - 0, 0 on the default draw of 100 of 496 windows
+   * - mutants
+     - 28 of 30 and 19 of 20, the three survivors of release 1.0
+   * - wall time, fresh clone
+     - 17 min 40 s (``make final eco``), 22 min 27 s and 24 min 59 s (the two sign-off runs with
+       the own scripts), 9 min 52 s (``make eco-handoff``)
+
+The LEF abstract and the pin order of the ECO hand-off are byte for byte those of release
+1.0, and its timing views and SDC were checked as those of 1.0 (run r17).
 
 Known limits of 1.1
 ~~~~~~~~~~~~~~~~~~~
@@ -153,6 +190,13 @@ Known limits
 
 Rebuilding
 ~~~~~~~~~~
+
+Release 1.1, from a clone of its commit with ``build/`` a link to an empty folder::
+
+    make signoff SIGNOFF_FLAGS=--release   # both designs, both sign-off runs, own scripts
+    make eco-handoff eco-views             # the ECO layout's views, checked
+
+Release 1.0:
 
 From a clone of commit cc4f6f5, with ``build/`` a link to an empty folder::
 

@@ -107,8 +107,8 @@ The ECO added 751 cells, fillers aside:
 Sign-off counts 751 added, 428 removed, 0 resized and 0 moved cells. The incremental global
 route of the changed nets ended with an overflow of 102 tracks before its own reroute of the
 nets around the congestion; that reroute also took the detailed wires off 201 nets whose
-pins did not change, so sign-off counts 2,688 nets rerouted rather than the 1,530 nets whose
-pins changed. Detailed routing ended with no violation. The new cells sit along the west edge
+pins did not change, so sign-off counts 2,781 nets rerouted (run r17) rather than the 1,530
+nets whose pins changed. Detailed routing ended with no violation. The new cells sit along the west edge
 of estimate bank 12 and south of it (``doc/bsc_eco1_cells.png``), near the read mux of
 ``u_regs`` and next to the gcell column whose 7 edges stayed over capacity in release 1.0.
 

@@ -20,51 +20,65 @@ edge of estimate bank 12 and south of it, where they are highlighted in
 
 ## Targets
 
-Figures come from the release run r11 (`signoff run signoff/bsc.toml --release`) on the
-layout built from commit f7b3407, unless the row names another run. Run r10 built the same
-layout (the same DEF) from commit 158fa72. The runs are recorded in `runs/`.
+Figures come from the release run r17 of release 1.1 (`signoff run signoff/bsc_eco1.toml
+--release`, inside `make signoff SIGNOFF_FLAGS=--release` in a fresh clone), unless the row
+names another run. Release 1.0's figures are in `doc/release.rst`. The runs are recorded in
+`runs/`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 860.16 MHz, setup at SS, hold at SS and FF | setup +73.8 ps at SS, hold +5.1 ps (worst, FF) | r11, slack |
-| control clock | 430.08 MHz, divided and synchronous | timed as a generated clock, no exception | r11, sdc |
-| uncertainty | 35 ps setup, 8 ps hold | 35 / 8 ps, 55 / 28 ps between the clocks | r11, sdc |
+| core clock | 860.16 MHz, setup at SS, hold at SS and FF | setup +74.2 ps at SS, hold +5.1 ps (worst, FF) | r17, slack |
+| control clock | 430.08 MHz, divided and synchronous | timed as a generated clock, no exception | r17, sdc |
+| uncertainty | 35 ps setup, 8 ps hold | 35 / 8 ps, 55 / 28 ps between the clocks | r17, sdc |
 | `s_*` budget 465 ps | setup at SS, hold at FF | inputs +172.6 / +11.1 ps, `s_ready` +437.3 / +87.6 ps | r10, worst paths |
 | `rpt_*` budget 580 ps | setup at SS, hold at FF | `rpt_ready` +111.0 / +31.7 ps, outputs +272.9 / +51.8 ps | r10, worst paths |
 | `beam_*` budget 630 ps | setup at SS, hold at FF | `beam_ready` +256.0 / +21.3 ps, outputs +227.9 / +68.0 ps | r10, worst paths |
 | `ctrl_*` budget 1,050 ps | setup at SS, hold at FF | inputs +898.0 / +5.1 ps, outputs +982.2 / +54.6 ps | r10, worst paths |
-| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF | r11, slack |
-| starting utilization | 52% | 51.9% at the floorplan, 53.8% routed | r02, r11 |
-| outline | die at most 46,550 um2 | 305.10 x 152.55 um = 46,543 um2 | r11, placement |
-| SLVT share | at most 28% of cells | 3.9% | r11, `make checks` |
-| layers | nothing above M7 | DEF and GDS on M1 to M7 only | r11, `make checks` |
-| power grid | M7 at most 25%, M6 at most 15% of tracks | M7 9.5%, M6 9.0% | r11, `make checks` |
-| static IR drop | at most 3% per rail, 1.5 mW per SRAM | 1.11% VDD, 1.08% VSS (estimate, see Status) | r11, ir |
-| measurement time | `measurement_cycles x engines <= 64,000` | 26,934 x 2 = 53,868 | r11, bench |
-| size | about 48,000 instances | 47,567 cells and 22 macros at synthesis | r11, size |
-| DRC, LVS, routing | no marker | 0 router violations, lvs passes, drc clean on 308 of 496 windows | r11, r15 |
+| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF | r17, slack |
+| starting utilization | 52% | 51.9% at the floorplan, 53.8% routed | r02, r17 |
+| outline | die at most 46,550 um2 | 305.10 x 152.55 um = 46,543 um2, kept by the ECO | r17, placement, frozen |
+| SLVT share | at most 28% of cells | 3.9% | r17, `make eco-checks` |
+| layers | nothing above M7 | DEF and GDS on M1 to M7 only | r17, `make eco-checks` |
+| power grid | M7 at most 25%, M6 at most 15% of tracks | M7 9.5%, M6 9.0% | r17, `make eco-checks` |
+| static IR drop | at most 3% per rail, 1.5 mW per SRAM | 1.11% VDD, 1.08% VSS, 107.8 mW (estimate, see Status) | r17, ir, power |
+| measurement time | `measurement_cycles x engines <= 64,000` | 26,934 x 2 = 53,868 | r17, bench |
+| size | about 48,000 instances | 47,673 cells and 22 macros at synthesis of the changed copy | r17, size |
+| DRC, LVS, routing | no marker | 0 router violations, lvs passes, drc clean on the default 100 of 496 windows (release 1.0: 308, r15) | r17 |
+| ECO | no cell of 1.0 moved, at most 1,200 added, slack within 5 ps of 1.0 | 751 added, 428 removed, 0 moved; ports, pins, pin order, outline and clock tree kept | r17, frozen, goals |
 
 The port rows give the worst slack of each group at SS (setup) and FF (hold) from
-`flow/report_worst_paths.tcl` on the r10 layout with sign-off's parasitics
-(`runs/excerpts/r10-worst-paths.txt`).
+`flow/report_worst_paths.tcl` on release 1.0's r10 layout with sign-off's parasitics
+(`runs/excerpts/r10-worst-paths.txt`); they were not measured again on the ECO layout.
 
 ## Status
 
-Release 1.0 is signed off: the release run r11 gave SIGNOFF PASS with the release bars, from
-a fresh clone in an empty build folder, and the project's own scripts (scan flush, X check
-after reset, equivalence of the final netlist, grid share, layers, SLVT share, floorplan,
-the hand-off SDC read back, the timing views against flat timing) passed on the same layout.
-The release notes are in `doc/release.rst`. Release 1.0 is commit cc4f6f5, which adds notes,
-run records and the mutant proofs to the built commit f7b3407; a fresh clone of commit
-209e22d, whose build inputs cc4f6f5 carries unchanged, rebuilt the same final DEF (run r14). The RTL is frozen at commit e3f011e with a core of 300.78 x 148.23 um
-and a die of 305.10 x 152.55 um.
+Release 1.1 is signed off: in a fresh clone with an empty build folder, `make signoff
+SIGNOFF_FLAGS=--release` gave SIGNOFF PASS with the release bars for release 1.0
+(`signoff/bsc.toml`) and for the ECO (`signoff/bsc_eco1.toml`), and the project's own
+scripts passed on both layouts (run r17). It was built from commit 2f0d483, and the release
+notes are in `doc/release.rst`.
+
+Release 1.1 is ECO 1 on the routed database of release 1.0 (run r16). The RTL, bench and model
+of release 1.0 stay in `rtl/`, `tb/`, `model/` and `tests/cases/` unchanged, and `make final`
+still builds the 1.0 database from them (the same final DEF, sha256 6007f70020725177..., in
+runs r14 and r17). The change is `eco/eco1.patch`, which `make eco-src` applies to a copy in
+`build/eco1/src`. The ECO stage (`flow/eco_diff.py`, `flow/eco.tcl`) finds the 18 registers
+whose next state changed by a proof between the routed netlist and the synthesis of the
+changed copy, brings in their new cones and the 18 new registers, removes the 428 gates that
+drove nothing any more, and places, repairs and routes the change with every cell of the 1.0
+database held in place: 751 cells added, none moved, setup +74.2 ps and hold +5.1 ps against
+1.0's +73.8 and +5.1 ps. Release 1.0 is commit cc4f6f5, which adds notes, run records and the
+mutant proofs to the built commit f7b3407 (run r11); a fresh clone of commit 209e22d, whose
+build inputs cc4f6f5 carries unchanged, rebuilt the same final DEF (run r14). The RTL of 1.0
+is frozen at commit e3f011e with a core of 300.78 x 148.23 um and a die of 305.10 x 152.55 um.
 
 Open, and not checked or resting on an estimate:
 
 - DRC: sign-off's deck runs on a sample of 100 of the die's 496 windows. The default draw and
   seeds 1 to 12 covered 308 windows together on the released layout, all clean (run r15;
   236 with seeds 1 to 4 in run r10). The other 188 windows were not checked, and the last
-  draws added only 3 to 7 new windows each.
+  draws added only 3 to 7 new windows each. On the ECO layout only the default draw of 100
+  windows ran (run r17, clean); the other windows of its changed area were not checked.
 - The SRAM macro has a typical-only Liberty view with a 10% derate at every corner, so every
   path through it is an estimate, and its power is only its Liberty power and the stated
   1.5 mW, so the power and the IR drop are estimates too.
@@ -78,7 +92,8 @@ Open, and not checked or resting on an estimate:
   the 126 compared outputs and the 1,650 macro pins, with registers free, `scan_en` held at
   0 and `scan_out` left out. It compares at the ports and macro pins, not register by
   register, so the `u_detect.square` registers are proven only as far as a port or a macro
-  sees them.
+  sees them. The same holds for the ECO netlist against the changed RTL (`make eco-checks`,
+  runs r16 and r17; `tools/logs/r16-eqcheck.txt`).
 - Surviving mutants: sign-off's draw leaves three (survivors 1, 5 and 107), which no bench
   run within the interface can catch. `make mutant-proofs` proves survivors 1 and 5 equal to
   the RTL at every port and macro pin, in the clock and reset environment of the plan (control
@@ -88,13 +103,22 @@ Open, and not checked or resting on an estimate:
   4 hours, over 4 cycles it left 749 signal bits unproven (the lanes' write data, the control
   read data, the detector's powers), and ABC's pdr, signal correspondence and dprove gave no
   answer (run r13). It rests on the argument of run r03 alone, and `make mutant-proofs`,
-  which includes it, does not pass.
+  which includes it, does not pass. The ECO configuration's draw leaves the same three, the
+  third numbered 108 there (run r16); `make mutant-proofs` runs on release 1.0's RTL only.
 - Global route ends with 7 gcell edges one track over the derated capacity, all with free
   tracks, and detailed routing is clean. They lie on the gcell column of one M5 strap pair
   under bank 12, where the strap's via stacks take horizontal tracks and the write gates of
   banks 12 to 15 crowd. No placement or grid change tried in runs r07 and r12 removed them
   without giving up setup (the nearest, an 8.1 um M5 pitch, left 2 edges for 12.9 ps of
-  setup), so the aim of no edge over capacity is not reached.
+  setup), so the aim of no edge over capacity is not reached. The ECO's cells lie next to
+  that column, and its incremental global route also rerouted 201 nets whose pins did not
+  change, so sign-off counts 2,781 nets rerouted by the ECO (run r17).
+- ECO 1's bench checks `BEST_CHANGED` and `IRQ_STATUS` bit 5 across a control reset with the
+  interrupt disabled only: with it enabled, release 1.0's bench expects `ctrl_irq` to fall one
+  control edge earlier than the RTL drives it, and the interface gives no bound. The clear of
+  `IRQ_STATUS` bit 1 is not exercised by any run.
+- The ECO stage pairs registers by name. A change that renames a register, moves logic across
+  a register, or changes a port or a macro pin stops the stage rather than being patched.
 
 ## Building
 
@@ -107,7 +131,7 @@ content of one of its inputs changes (hash stamps in `build/stamps/`), not its d
 | `make synth` | `build/bsc/synth/bsc.v` and the cell count by unit |
 | `make place`, `make cts`, `make route`, `make final` | the stages, each saved in `build/bsc/<stage>/` |
 | `make groute` | global route alone after the tree, to judge a floorplan or tree change |
-| `make signoff` | the whole flow to GDS, the sign-off command, and the project's own scripts |
+| `make signoff` | the whole flow to GDS and the ECO on it, the sign-off command on both (`SIGNOFF_FLAGS=--release` for the release bars), and the project's own scripts; `make signoff-base` stops after release 1.0 |
 | `make drc-seeds`, `make drc-windows` | the sign-off DRC with seeds 1 to 4, and the windows that the draws covered together |
 | `make ir` | the flow's static IR drop of the final layout, fed at the M7 pins and on the sign-off run's power when it is there, in `build/bsc/ir/` |
 | `make handoff` | GDS, DEF, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC that reads alone, pin order, the seven-metal script and the IR report, in `build/bsc/handoff/` |
