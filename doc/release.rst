@@ -23,7 +23,7 @@ off both designs, 1.0 with ``signoff/bsc.toml`` and 1.1 with ``signoff/bsc_eco1.
 Release 1.1 was built in a fresh clone with an empty build folder and signed off from commit
 2f0d483 (run r17): ``make signoff SIGNOFF_FLAGS=--release`` gave SIGNOFF PASS with the release
 bars for both configurations, and the project's own scripts passed on both layouts. The
-release is the commit that adds these notes (see the README's status for its number). In
+release is commit 356eded, which adds these notes and the run record r17. In
 that run, release 1.0's final DEF came out equal to that of runs r10, r11 and r14 (sha256
 6007f70020725177...).
 

@@ -55,8 +55,9 @@ The port rows give the worst slack of each group at SS (setup) and FF (hold) fro
 Release 1.1 is signed off: in a fresh clone with an empty build folder, `make signoff
 SIGNOFF_FLAGS=--release` gave SIGNOFF PASS with the release bars for release 1.0
 (`signoff/bsc.toml`) and for the ECO (`signoff/bsc_eco1.toml`), and the project's own
-scripts passed on both layouts (run r17). It was built from commit 2f0d483, and the release
-notes are in `doc/release.rst`.
+scripts passed on both layouts (run r17). Release 1.1 is commit 356eded, which adds the
+release notes and the run record r17 to the built commit 2f0d483, and the release notes are in
+`doc/release.rst`.
 
 Release 1.1 is ECO 1 on the routed database of release 1.0 (run r16). The RTL, bench and model
 of release 1.0 stay in `rtl/`, `tb/`, `model/` and `tests/cases/` unchanged, and `make final`
