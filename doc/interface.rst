@@ -409,7 +409,10 @@ Queue: ``DESC_START`` writes push into a queue of 4. A push into a full queue ge
 and is lost. A descriptor leaves the queue when its last beat is accepted.
 
 Interrupt: ``ctrl_irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. It follows a
-change within 3 ``ctrl_clk`` cycles.
+change within 3 ``ctrl_clk`` cycles. The events of bits 0 to 4 come with a report. In the
+cycle in which the report is built, bit 0 or bit 1 is set as it is queued or dropped, and bits
+2 to 4 as its flags. A reset of one domain alone is covered in section
+"Resets".
 
 Best beam changes (new in release 1.1): an update or a rescan of TRP t that writes ``BEST`` [t]
 with a beam or a valid bit other than the one it held sets bit t of ``BEST_CHANGED`` and bit 5
@@ -502,7 +505,8 @@ synchronizers, the registered reset tree and the handshake between the domains.
 
 ``ctrl_rst_n`` alone:
 
-- clears the AXI slave: its state, staged low half, kept high half and ``ctrl_irq``;
+- clears the AXI slave: its state, staged low half and kept high half, and holds ``ctrl_irq``
+  low as given below;
 - drops ``ctrl_awready``, ``ctrl_wready``, ``ctrl_arready``, ``ctrl_bvalid`` and
   ``ctrl_rvalid`` in the first cycle in which the flag is low;
 - lets an access in flight in the core complete there; its response is dropped;
@@ -513,6 +517,32 @@ synchronizers, the registered reset tree and the handshake between the domains.
 
 Both together act as each alone. An access made in the first cycle after the readys rise
 again completes normally.
+
+``ctrl_irq`` is a flop of the slave. It takes the core's interrupt flop at every ``ctrl_clk``
+edge, except while the slave's registered reset is high, which follows the control flag one
+edge later. We count the rising edges of ``ctrl_clk`` from the one that first samples the pin
+at its new level (edge 1), so the flag changes at edge 2. The value after each edge is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ctrl_rst_n``
+     - edges 1 to 3
+     - edge 4 on
+   * - falls
+     - ``IRQ_STATUS & IRQ_ENABLE`` as before the reset
+     - low while the flag is low
+   * - rises
+     - low
+     - ``IRQ_STATUS & IRQ_ENABLE`` again, within the 3-cycle rule
+
+So with an interrupt enabled and pending, an interrupt controller sees ``ctrl_irq`` high for
+three more ``ctrl_clk`` cycles after the pin falls (the first two of them with the flag already
+low), never unknown, and high again from edge 4 after the release, because the core keeps
+``IRQ_STATUS`` and ``IRQ_ENABLE``. With ``core_rst_n`` as well, the core clears both registers
+and its interrupt flop in the third ``core_clk`` cycle in which the core flag is low, so
+``ctrl_irq`` can fall before edge 4 (edge 3 when both pins fall together in the bench) and stays
+low after the release until an interrupt is enabled and pending again.
 
 Scan
 ----
