@@ -333,19 +333,28 @@ check-placed-bad:
 
 # DRC SAMPLES
 # Sign-off's DRC runs on a sample of the die's windows. Each seed draws another sample of the
-# same layout, and flow/drc_windows.py counts the windows that the runs covered together.
-DRC_SEEDS ?= 1 2 3 4
-DRC_RUNS  ?= $(SIGNOFF_OUT) $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff_drc_$(seed))
+# same layout, and flow/drc_windows.py counts the windows that the runs covered together. The
+# draws are targets of their own, so make -j N runs N side by side; "default" is the draw
+# without a seed, as a whole sign-off run makes it.
+DRC_CONFIG  ?= signoff/bsc.toml
+DRC_OUT     ?= $(BUILD)/signoff_drc
+DRC_DEF     ?= build/bsc/final/bsc.def
+DRC_THREADS ?= $(THREADS)
+DRC_SEEDS   ?= 1 2 3 4
+DRC_RUNS    ?= $(SIGNOFF_OUT) $(foreach seed,$(DRC_SEEDS),$(DRC_OUT)_$(seed))
 
 .PHONY: drc-seeds drc-windows
 
-drc-seeds:
-	for seed in $(DRC_SEEDS); do \
-	  signoff run signoff/bsc.toml --only drc --seed $$seed --out $(BUILD)/signoff_drc_$$seed -j $(THREADS) || exit 1; \
-	done
+drc-seeds: $(foreach seed,$(DRC_SEEDS),drc-seed-$(seed))
+
+drc-seed-default:
+	signoff run $(DRC_CONFIG) --only drc --out $(DRC_OUT)_default -j $(DRC_THREADS)
+
+drc-seed-%:
+	signoff run $(DRC_CONFIG) --only drc --seed $* --out $(DRC_OUT)_$* -j $(DRC_THREADS)
 
 drc-windows:
-	$(KLAYOUT_PYTHON) flow/drc_windows.py $(DRC_RUNS)
+	$(KLAYOUT_PYTHON) flow/drc_windows.py --def $(DRC_DEF) $(DRC_RUNS)
 
 # CONTINUOUS INTEGRATION
 # The function groups of sign-off come first, then the flow through placement and the placed
@@ -516,7 +525,8 @@ check-handoff-sdc-bad:
 .PHONY: check-views check-views-bad integration-figures
 
 VIEWS_CHECK_DIR  = $(BUILD)/bsc/views_check
-INTEGRATION_DIR  = $(BUILD)/bsc/integration
+INTEGRATION_DIR  ?= $(BUILD)/bsc/integration
+INTEGRATION_LAYOUT ?= $(FINAL_DIR)
 VIEW_DIR        ?= $(HANDOFF_DIR)
 VIEWS_LAYOUT    ?= $(FINAL_DIR)
 LAYOUT_NAME     ?= the final layout in $(VIEWS_LAYOUT)
@@ -560,10 +570,31 @@ integration-figures:
 	  $(foreach corner,$(VIEW_CORNERS),--corner $(corner):$(INTEGRATION_DIR)/figures_$(corner).tsv)
 
 $(INTEGRATION_DIR)/figures_%.tsv:
-	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$* DEF=$(FINAL_DIR)/bsc.def SPEF=$(FINAL_DIR)/bsc.spef \
+	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$* DEF=$(INTEGRATION_LAYOUT)/bsc.def SPEF=$(INTEGRATION_LAYOUT)/bsc.spef \
 	  SDC=$(INTEGRATION_DIR)/bsc_func.sdc OUT=$@ \
 	  openroad -threads 1 -exit flow/integration_figures.tcl > $(INTEGRATION_DIR)/figures_$*.log 2>&1 \
 	  || (tail -20 $(INTEGRATION_DIR)/figures_$*.log; exit 1)
+
+# WORST PATHS
+# Worst paths by unit and port group of a final layout with a sign-off run's parasitics, in the
+# functional mode at SS and FF, one corner a session.
+WORST_LAYOUT  ?= $(FINAL_DIR)
+WORST_SIGNOFF ?= $(SIGNOFF_OUT)
+WORST_DIR     ?= $(BUILD)/bsc/worst_paths
+WORST_CORNERS  = SS FF
+
+.PHONY: worst-paths
+
+worst-paths:
+	rm -rf $(WORST_DIR)
+	mkdir -p $(WORST_DIR)
+	for corner in $(WORST_CORNERS); do \
+	  test -f $(WORST_SIGNOFF)/parasitics/$$corner.spef || { echo "worst-paths: no $$corner parasitics in $(WORST_SIGNOFF)"; exit 1; }; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner DEF=$(WORST_LAYOUT)/bsc.def SPEF=$(WORST_SIGNOFF)/parasitics/$$corner.spef \
+	    SDC=$(SYNTH_SDC) COUNT=5 openroad -threads 1 -exit flow/report_worst_paths.tcl > $(WORST_DIR)/worst_$$corner.txt 2>&1 \
+	    || { tail -20 $(WORST_DIR)/worst_$$corner.txt; exit 1; }; \
+	  grep -q "^PORT GROUPS AT $$corner" $(WORST_DIR)/worst_$$corner.txt || { echo "worst-paths: no port groups at $$corner"; exit 1; }; \
+	done
 
 # DRY RUN
 ifneq ($(DRY_RUN),)
@@ -613,7 +644,10 @@ ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(shell $(PYTHON) -c "import json; prin
 
 eco-synth: $(ECO_SYNTH)/bsc.v
 
-$(STAMP_DIR)/eco-synth: $(ECO_SRC)/.done $(PLATFORM_DIR)/.done $(SYNTH_SDC) constraints/bsc_ports.tcl tools/synth.tcl FORCE
+# Only the changed RTL counts, so a bench change leaves the ECO layout as it is.
+$(ECO_RTL_FILES): $(ECO_SRC)/.done ;
+
+$(STAMP_DIR)/eco-synth: $(ECO_RTL_FILES) $(PLATFORM_DIR)/.done $(SYNTH_SDC) constraints/bsc_ports.tcl tools/synth.tcl FORCE
 	+$(call write_stamp,$(synth_version),,$(ECO_SYNTH)/bsc.v)
 
 $(ECO_SYNTH)/bsc.v: $(STAMP_DIR)/eco-synth
@@ -737,6 +771,43 @@ eco-handoff: $(ECO_FINAL)/bsc.gds
 eco-views:
 	$(MAKE) --no-print-directory check-views VIEWS_LAYOUT=$(ECO_FINAL) VIEW_DIR=$(ECO_DIR)/handoff \
 	  VIEWS_CHECK_DIR=$(ECO_DIR)/views_check
+
+# The ECO layout's worst paths and integration figures, by the scripts that measured 1.0's.
+.PHONY: eco-worst-paths eco-integration-figures
+
+eco-worst-paths:
+	$(MAKE) --no-print-directory worst-paths WORST_LAYOUT=$(ECO_FINAL) WORST_SIGNOFF=$(ECO_SIGNOFF_OUT) \
+	  WORST_DIR=$(ECO_DIR)/worst_paths
+
+eco-integration-figures:
+	$(MAKE) --no-print-directory integration-figures INTEGRATION_LAYOUT=$(ECO_FINAL) \
+	  INTEGRATION_DIR=$(ECO_DIR)/integration LAYOUT_NAME="the ECO layout in $(ECO_FINAL)"
+
+# Sign-off's DRC draws on the ECO layout, side by side (make -j 4 eco-drc-seeds), and which of
+# the windows that hold an ECO cell or a rerouted net they covered.
+ECO_DRC_OUT   = $(ECO_DIR)/signoff_drc
+ECO_DRC_SEEDS ?= default 1 2 3 4 5 6 7 8 9 10 11 12
+ECO_DRC_RUNS  = $(foreach seed,$(ECO_DRC_SEEDS),$(ECO_DRC_OUT)_$(seed))
+
+.PHONY: eco-drc-seeds eco-drc-windows
+
+eco-drc-seeds:
+	$(MAKE) --no-print-directory drc-seeds DRC_CONFIG=signoff/bsc_eco1.toml DRC_OUT=$(ECO_DRC_OUT) \
+	  DRC_SEEDS="$(ECO_DRC_SEEDS)"
+
+ECO_DRC_WINDOWS = $(KLAYOUT_PYTHON) flow/eco_drc_windows.py --start build/bsc/route/bsc.def --eco build/eco1/final/bsc.def \
+                    --eco-route build/eco1/route/bsc.def --added $(ECO_ROUTE)/added.txt --removed $(ECO_ROUTE)/removed.txt
+
+.PHONY: eco-drc-windows-bad
+
+eco-drc-windows:
+	$(MAKE) --no-print-directory drc-windows DRC_DEF=build/eco1/final/bsc.def DRC_RUNS="$(ECO_DRC_RUNS)"
+	$(ECO_DRC_WINDOWS) --out $(ECO_DIR)/drc_windows.txt $(ECO_DRC_RUNS)
+
+# A draw of release 1.0, a draw without its report, one without a window and one with a judged
+# marker must each fail the window count.
+eco-drc-windows-bad:
+	sh tests/eco_drc_windows_bad/run.sh $(KLAYOUT_PYTHON) $(ECO_DRC_OUT)_default $(BUILD)/signoff_drc_1
 
 eco-signoff: $(ECO_FINAL)/bsc.gds
 	$(ECO_FROZEN) --check

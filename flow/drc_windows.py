@@ -9,10 +9,6 @@ import sys
 
 import klayout.db as db
 
-# Two builds of one layout write the same DEF, and GDS files that differ only in their header's
-# dates, so the runs must have read one DEF.
-DEF = "build/bsc/final/bsc.def"
-
 
 def fingerprint(path):
     """The same window of the same GDS has the same shapes in every draw, whatever the file's
@@ -34,6 +30,9 @@ def fingerprint(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--windows", type=int, default=496, help="windows on the die, as sign-off's note gives")
+    # Two builds of one layout write the same DEF, and GDS files that differ only in their
+    # header's dates, so the runs must have read one DEF.
+    parser.add_argument("--def", dest="def_path", default="build/bsc/final/bsc.def", help="the DEF that every run read")
     parser.add_argument("runs", nargs="+", help="sign-off output folders of drc runs on one layout")
     args = parser.parse_args()
 
@@ -49,11 +48,11 @@ def main():
         with open(report_path) as handle:
             report = json.load(handle)
         check = report["checks"].get("drc")
-        if check is None or DEF not in report.get("inputs", {}):
+        if check is None or args.def_path not in report.get("inputs", {}):
             print(f"FAIL {run}: the report has no drc check or no DEF input")
             failed = True
             continue
-        def_hashes.add(report["inputs"][DEF])
+        def_hashes.add(report["inputs"][args.def_path])
         judged = check["figures"].get("drc_violations", {}).get("value")
         paths = glob.glob(os.path.join(run, "drc", "window*.gds"))
         if not paths:
