@@ -49,7 +49,10 @@ copy_run() {
   for file in "$from"/drc/window*; do
     name=$(basename "$file")
     case " $* " in *" $name "*) continue ;; esac
-    ln -s "$(pwd)/$file" "$to/drc/$name"
+    case $file in
+      /*) ln -s "$file" "$to/drc/$name" ;;
+      *) ln -s "$(pwd)/$file" "$to/drc/$name" ;;
+    esac
   done
 }
 
