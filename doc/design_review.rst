@@ -117,6 +117,22 @@ Later findings
      - medium
      - The difference is taken as signed, so a negative one breaks the spacing. Interface, "Sample link".
      - ``test=sweep`` (a start 0x10000 cycles in the past gets the spacing, hold and late flags)
+   * - ``ctrl_irq`` across a control reset had no stated cycle, and the bench expected it low one control edge earlier than the slave drives it. With an interrupt enabled the case was never checked, so an interrupt controller could not know how long ``ctrl_irq`` stays high after ``ctrl_rst_n`` falls.
+     - medium
+     - The rule is given edge by edge: as before the reset for three edges after the pin falls, low from edge 4 while the flag is low, low for three edges after the release and then ``IRQ_STATUS & IRQ_ENABLE`` again. The RTL already does this. Interface, "Resets".
+     - ``test=ctrl_reset`` (control reset of 16 core cycles in mid-traffic) and ``test=both_reset``, each with an interrupt enabled and pending, compared at every control edge, in release 1.0 with bit 0 and in release 1.1 with bit 5, and the release 1.1 best change run (run r18)
+   * - No run cleared ``IRQ_STATUS`` bit 1, and no run timed a W1C clear against the event of bits 0 to 4, so the rule that the event wins was checked for bit 5 alone.
+     - low
+     - Nothing to change in the RTL. Each bit's event is given in the interface, "Registers", and the meeting rule holds for every bit.
+     - ``test=windows``: each of bits 0 to 4 set by its own event after a core reset, ``ctrl_irq`` with that bit alone enabled, a W1C clear, and clears one cycle before, in and after the event, found with reads, for all five bits; bit 5 in the release 1.1 best change run (run r18)
+   * - The integration notes' clock insertion, port loads and drives, and the README's port rows were measured on release 1.0's layout, while release 1.1 hands off the ECO layout.
+     - low
+     - The same scripts measure the ECO layout. The notes give release 1.1's figures and keep 1.0's where they differ. Uzhhorod-BSC integration notes, "Clock insertion and port loads".
+     - run r18 (worst paths by unit and port group at SS and FF, integration figures at SS, TT and FF)
+   * - Sign-off's DRC drew 100 of the 496 windows on the ECO layout, so most windows with an ECO cell or a rerouted net were never checked.
+     - medium
+     - Thirteen draws of sign-off's own sample on the ECO layout, and a count of which of the ECO's windows they reached.
+     - run r18 (windows covered, with their markers, and those not reached)
 
 Covering runs
 -------------

@@ -93,23 +93,23 @@ builds, the two pins must still arrive within 20 ps of each other (section "Cloc
 block's ``ctrl_clk`` root is delayed so that the two mean insertions at SS agree within half
 a buffer stage, and the 20 ps are the top level's share.
 
-.. The tables below are made by flow/integration_table.py (make integration-figures).
+.. The tables below are made by flow/integration_table.py (make eco-integration-figures).
 
-The figures below come from release run r11, layout of commit f7b3407, timed flat at the SS,
-TT and FF corners with the functional constraints and propagated clocks. Each clock edge
-starts at its pin with a transition of 0 ps. Insertion delays are given as least, mean and
-most, in ps. The least is the earliest arrival at any clock pin and the most the latest, and
-the mean is taken midway between early and late at each pin. The spread is that of the
-midway arrivals at the registers that capture from a data input or launch to an output, with
-``scan_en`` left out because it reaches every flop.
+The figures below come from run r18 on the ECO layout of release 1.1 (final DEF sha256
+28451dbe...), timed flat at the SS, TT and FF corners with the functional constraints and
+propagated clocks. Each clock edge starts at its pin with a transition of 0 ps. Insertion
+delays are given as least, mean and most, in ps. The least is the earliest arrival at any clock
+pin and the most the latest, and the mean is taken midway between early and late at each pin.
+The spread is that of the midway arrivals at the registers that capture from a data input or
+launch to an output, with ``scan_en`` left out because it reaches every flop.
 
 ====================================================  =====================  =====================  =====================
 clock                                                 SS                     TT                     FF
 ====================================================  =====================  =====================  =====================
-core_clk to 10,377 registers                          204.5 / 229.3 / 257.3  150.6 / 170.4 / 193.7  119.3 / 136.9 / 158.3
-core_clk to 22 SRAM clock pins                        163.9 / 186.7 / 210.5  121.2 / 141.2 / 161.5  97.2 / 115.8 / 134.1
-core_clk, largest transition at a register clock pin  36.9                   27.1                   23.2
-core_clk, spread over 169 port registers              13.4                   14.6                   15.3
+core_clk to 10,395 registers                          204.3 / 229.5 / 257.8  150.4 / 170.6 / 193.9  119.2 / 137.1 / 158.5
+core_clk to 22 SRAM clock pins                        163.8 / 186.8 / 210.9  121.1 / 141.3 / 161.8  97.2 / 115.8 / 134.3
+core_clk, largest transition at a register clock pin  51.6                   37.9                   31.8
+core_clk, spread over 169 port registers              13.8                   15.0                   15.7
 ctrl_clk to 268 registers                             209.4 / 225.4 / 242.5  155.1 / 167.1 / 180.8  123.5 / 133.3 / 145.0
 ctrl_clk, largest transition at a register clock pin  31.0                   22.2                   18.1
 ctrl_clk, spread over 94 port registers               2.4                    2.7                    3.0
@@ -142,6 +142,21 @@ scan_core_outputs  BUFx2_ASAP7_75t_R, BUFx3_ASAP7_75t_R   0.46 to 18.12    199.2
 scan_ctrl_outputs  BUFx2_ASAP7_75t_R                      0.21 to 0.21     81.7     51.2     35.4
 =================  =====================================  ===============  =======  =======  =======
 
+Release 1.0's layout (release run r11, commit f7b3407) differs only in the clock rows below.
+The ECO added 18 flops on three existing ``core_clk`` leaf buffers and no clock buffer, and
+eleven of them went on ``clkbuf_leaf_278_core_clk``, which now drives 38 sinks. That leaf
+sets the largest transition of release 1.1. The insertion and the spread moved by less than
+1 ps. The ``ctrl_clk`` rows, the input capacitances and the output drives are the same.
+
+====================================================  =====================  =====================  =====================
+clock, release 1.0                                    SS                     TT                     FF
+====================================================  =====================  =====================  =====================
+core_clk to 10,377 registers                          204.5 / 229.3 / 257.3  150.6 / 170.4 / 193.7  119.3 / 136.9 / 158.3
+core_clk to 22 SRAM clock pins                        163.9 / 186.7 / 210.5  121.2 / 141.2 / 161.5  97.2 / 115.8 / 134.1
+core_clk, largest transition at a register clock pin  36.9                   27.1                   23.2
+core_clk, spread over 169 port registers              13.4                   14.6                   15.3
+====================================================  =====================  =====================  =====================
+
 The Liberty views model the same insertion in two ways: every setup, hold and clock-to-output
 arc counts from the clock pin and so includes the tree, and the clock pins carry
 ``min_clock_tree_path`` and ``max_clock_tree_path`` tables. The views carry no clock
@@ -160,7 +175,8 @@ Power
   each SRAM macro.
 - On the workload bench run at TT the block takes 107.8 mW, of which 87.4 mW are the 22
   SRAMs' Liberty power and stated 1.5 mW each, and its static drop is 1.11% on VDD and
-  1.08% on VSS (release run r11).
+  1.08% on VSS (release run r11). The ECO layout of release 1.1 gives the same figures (run
+  r18).
 - That drop holds only when the top level ties every one of the 26 M7 straps of each rail
   (0.544 um wide, every 11.52 um) to its grid along the strap. Fed at one point every 20 um
   along each strap the drop grew to 1.32%, every 40 um to 1.61%, and with every second strap

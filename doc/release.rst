@@ -85,11 +85,39 @@ The limits of release 1.0 below hold for 1.1 as well, and these are new:
 - The query that finds the changed registers pairs registers by name. A change that renames
   a register, moves logic across a register, or changes a port or a macro pin stops the ECO
   stage instead of being patched.
-- The bench checks ``BEST_CHANGED`` and ``IRQ_STATUS`` bit 5 across a control reset with the
-  interrupt disabled. With the interrupt enabled, the 1.0 bench expects ``ctrl_irq`` to fall
-  one control edge earlier than the RTL drives it, and the interface note gives no bound, so
-  that case is not checked. The clear of ``IRQ_STATUS`` bit 1 (report dropped) is not
-  exercised by any run.
+- At commit 356eded the bench checked ``BEST_CHANGED`` and ``IRQ_STATUS`` bit 5 across a
+  control reset with the interrupt disabled only, and no run cleared ``IRQ_STATUS`` bit 1.
+  The hand-off update below closes both.
+
+Hand-off update of 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+This update changes the bench and the notes of release 1.1 and no layout. The fresh clone of
+commit 850cb97 (run r18) rebuilt release 1.0's final DEF with sha256
+6007f7002072517712c55359e3455818d21c0db7657a745554b6b41b24d0493f and the ECO's with sha256
+28451dbe54f28a5774f116b2b4d0f563ed1b350c0088ea5bdbf22b8d68bb7578, as in run r17, and
+``make signoff SIGNOFF_FLAGS=--release`` gave SIGNOFF PASS for both configurations with the
+own scripts passing. The later commits add only the run record, these notes, the README and a
+fix to the bad-input test of the DRC window count.
+
+- The interface, section "Resets", gives ``ctrl_irq`` across a control reset edge by edge. It
+  keeps following ``IRQ_STATUS & IRQ_ENABLE`` for three ``ctrl_clk`` edges after the pin falls,
+  is low from edge 4 while the flag is low, stays low for three edges after the release and
+  follows again from edge 4. With a core reset as well it can fall earlier. The RTL of both
+  releases already behaves so.
+- The bench compares ``ctrl_irq`` with that rule at every control edge, with an interrupt
+  enabled and pending, for a control reset of the minimum length in mid-traffic and for both
+  resets together, each followed by an access in the first cycle after the readys rise (bit 0
+  in release 1.0, bit 5 in release 1.1).
+- Every bit of ``IRQ_STATUS`` is set by its own event, seen on ``ctrl_irq`` with that bit alone
+  enabled, and cleared by W1C, and a clear that lands in the event's cycle leaves the bit set,
+  for bits 0 to 4 in ``test=windows`` and bit 5 in the best change run.
+- The integration notes and the README's port rows now come from the ECO layout (run r18).
+  Only the largest ``core_clk`` transition at a register clock pin differs much from release
+  1.0, 51.6 ps at SS against 36.9 ps, on the leaf buffer that took 11 of the ECO's flops.
+- Sign-off's DRC ran 13 draws on the ECO layout, all clean. They reached 312 of the 496 windows,
+  and 163 of the 205 that hold an ECO cell, a removed cell or a rerouted net. The other 42,
+  two of them with ECO cells, were not checked.
 
 Release 1.0
 -----------

@@ -16,3 +16,4 @@ r14,2026-12-23,209e22d,final,73.8,0,5.1,7,,,56136,fresh clone: final DEF equal t
 r15,2026-12-23,d26c762,drc,,,,,0,,,DRC drawn 13 times on the r10/r11 layout: 308 of 496 windows together with no judged marker (236 in r10)
 r16,2026-12-23,4b7fc45,eco,74.2,0,5.1,,0,,56467,ECO 1 on the routed 1.0 database: 18 changed registers proved with ABC and z3; 751 cells added 428 removed 0 moved; two repair passes and tap buffers keep setup; chains rebalanced; record rows written
 r17,2026-12-23,2f0d483,release,74.2,0,5.1,,0,,56467,release 1.1 from a fresh clone: SIGNOFF PASS with the release bars for 1.0 (DEF equal to r10/r11/r14) and for the ECO; own scripts, ECO hand-off and views checked; CI 11 min 53 s
+r18,2026-12-23,850cb97,release,74.2,0,5.1,,0,,56467,release 1.1 hand-off: ctrl_irq rule across a control reset checked at every edge; every IRQ_STATUS bit set cleared and met by its clear; ECO layout's port groups and integration figures; 13 DRC draws on the ECO layout reach 163 of its 205 windows with 0 judged; fresh clone SIGNOFF PASS with release bars for 1.0 and 1.1

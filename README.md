@@ -20,35 +20,36 @@ edge of estimate bank 12 and south of it, where they are highlighted in
 
 ## Targets
 
-Figures come from the release run r17 of release 1.1 (`signoff run signoff/bsc_eco1.toml
---release`, inside `make signoff SIGNOFF_FLAGS=--release` in a fresh clone), unless the row
-names another run. Release 1.0's figures are in `doc/release.rst`. The runs are recorded in
+Figures come from the release run r18 of release 1.1 (`signoff run signoff/bsc_eco1.toml
+--release`, inside `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit 850cb97),
+unless the row names another run. Release 1.0's figures are in `doc/release.rst`. The runs are recorded in
 `runs/`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 860.16 MHz, setup at SS, hold at SS and FF | setup +74.2 ps at SS, hold +5.1 ps (worst, FF) | r17, slack |
-| control clock | 430.08 MHz, divided and synchronous | timed as a generated clock, no exception | r17, sdc |
-| uncertainty | 35 ps setup, 8 ps hold | 35 / 8 ps, 55 / 28 ps between the clocks | r17, sdc |
-| `s_*` budget 465 ps | setup at SS, hold at FF | inputs +172.6 / +11.1 ps, `s_ready` +437.3 / +87.6 ps | r10, worst paths |
-| `rpt_*` budget 580 ps | setup at SS, hold at FF | `rpt_ready` +111.0 / +31.7 ps, outputs +272.9 / +51.8 ps | r10, worst paths |
-| `beam_*` budget 630 ps | setup at SS, hold at FF | `beam_ready` +256.0 / +21.3 ps, outputs +227.9 / +68.0 ps | r10, worst paths |
-| `ctrl_*` budget 1,050 ps | setup at SS, hold at FF | inputs +898.0 / +5.1 ps, outputs +982.2 / +54.6 ps | r10, worst paths |
-| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF | r17, slack |
-| starting utilization | 52% | 51.9% at the floorplan, 53.8% routed | r02, r17 |
-| outline | die at most 46,550 um2 | 305.10 x 152.55 um = 46,543 um2, kept by the ECO | r17, placement, frozen |
-| SLVT share | at most 28% of cells | 3.9% | r17, `make eco-checks` |
-| layers | nothing above M7 | DEF and GDS on M1 to M7 only | r17, `make eco-checks` |
-| power grid | M7 at most 25%, M6 at most 15% of tracks | M7 9.5%, M6 9.0% | r17, `make eco-checks` |
-| static IR drop | at most 3% per rail, 1.5 mW per SRAM | 1.11% VDD, 1.08% VSS, 107.8 mW (estimate, see Status) | r17, ir, power |
-| measurement time | `measurement_cycles x engines <= 64,000` | 26,934 x 2 = 53,868 | r17, bench |
-| size | about 48,000 instances | 47,673 cells and 22 macros at synthesis of the changed copy | r17, size |
-| DRC, LVS, routing | no marker | 0 router violations, lvs passes, drc clean on the default 100 of 496 windows (release 1.0: 308, r15) | r17 |
-| ECO | no cell of 1.0 moved, at most 1,200 added, slack within 5 ps of 1.0 | 751 added, 428 removed, 0 moved; ports, pins, pin order, outline and clock tree kept | r17, frozen, goals |
+| core clock | 860.16 MHz, setup at SS, hold at SS and FF | setup +74.2 ps at SS, hold +5.1 ps (worst, FF) | r18, slack |
+| control clock | 430.08 MHz, divided and synchronous | timed as a generated clock, no exception | r18, sdc |
+| uncertainty | 35 ps setup, 8 ps hold | 35 / 8 ps, 55 / 28 ps between the clocks | r18, sdc |
+| `s_*` budget 465 ps | setup at SS, hold at FF | inputs +172.4 / +11.1 ps, `s_ready` +437.5 / +87.6 ps | r18, worst paths |
+| `rpt_*` budget 580 ps | setup at SS, hold at FF | `rpt_ready` +110.9 / +31.9 ps, outputs +273.4 / +51.7 ps | r18, worst paths |
+| `beam_*` budget 630 ps | setup at SS, hold at FF | `beam_ready` +256.1 / +21.2 ps, outputs +227.8 / +68.2 ps | r18, worst paths |
+| `ctrl_*` budget 1,050 ps | setup at SS, hold at FF | inputs +898.0 / +5.1 ps, outputs +982.2 / +54.6 ps | r18, worst paths |
+| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF | r18, slack |
+| starting utilization | 52% | 51.9% at the floorplan, 53.9% routed | r02, r18 |
+| outline | die at most 46,550 um2 | 305.10 x 152.55 um = 46,543 um2, kept by the ECO | r18, placement, frozen |
+| SLVT share | at most 28% of cells | 3.9% | r18, `make eco-checks` |
+| layers | nothing above M7 | DEF and GDS on M1 to M7 only | r18, `make eco-checks` |
+| power grid | M7 at most 25%, M6 at most 15% of tracks | M7 9.5%, M6 9.0% | r18, `make eco-checks` |
+| static IR drop | at most 3% per rail, 1.5 mW per SRAM | 1.11% VDD, 1.08% VSS, 107.8 mW (estimate, see Status) | r18, ir, power |
+| measurement time | `measurement_cycles x engines <= 64,000` | 26,934 x 2 = 53,868 | r18, bench |
+| size | about 48,000 instances | 47,673 cells and 22 macros at synthesis of the changed copy | r18, size |
+| DRC, LVS, routing | no marker | 0 router violations, lvs passes, drc clean on 13 draws of 100 windows: 312 of 496, and 163 of the 205 windows with an ECO cell or a rerouted net (release 1.0: 308, r15) | r18 |
+| ECO | no cell of 1.0 moved, at most 1,200 added, slack within 5 ps of 1.0 | 751 added, 428 removed, 0 moved; ports, pins, pin order, outline and clock tree kept | r18, frozen, goals |
 
 The port rows give the worst slack of each group at SS (setup) and FF (hold) from
-`flow/report_worst_paths.tcl` on release 1.0's r10 layout with sign-off's parasitics
-(`runs/excerpts/r10-worst-paths.txt`); they were not measured again on the ECO layout.
+`flow/report_worst_paths.tcl` on the ECO layout with sign-off's parasitics (`make
+eco-worst-paths`, `runs/excerpts/r18-worst-paths.txt`). Release 1.0's, from run r10, differ by
+0.5 ps at most.
 
 ## Status
 
@@ -57,7 +58,11 @@ SIGNOFF_FLAGS=--release` gave SIGNOFF PASS with the release bars for release 1.0
 (`signoff/bsc.toml`) and for the ECO (`signoff/bsc_eco1.toml`), and the project's own
 scripts passed on both layouts (run r17). Release 1.1 is commit 356eded, which adds the
 release notes and the run record r17 to the built commit 2f0d483, and the release notes are in
-`doc/release.rst`.
+`doc/release.rst`. The hand-off update of release 1.1 (run r18) adds the interface's rule for
+`ctrl_irq` across a control reset, bench checks of that rule and of every interrupt bit, the
+ECO layout's own port groups and integration figures, and 13 DRC draws on the ECO layout,
+with both layouts unchanged. A fresh clone of commit 850cb97 signed both off again with the
+release bars, and the figures above come from that run.
 
 Release 1.1 is ECO 1 on the routed database of release 1.0 (run r16). The RTL, bench and model
 of release 1.0 stay in `rtl/`, `tb/`, `model/` and `tests/cases/` unchanged, and `make final`
@@ -76,10 +81,12 @@ is frozen at commit e3f011e with a core of 300.78 x 148.23 um and a die of 305.1
 Open, and not checked or resting on an estimate:
 
 - DRC: sign-off's deck runs on a sample of 100 of the die's 496 windows. The default draw and
-  seeds 1 to 12 covered 308 windows together on the released layout, all clean (run r15;
-  236 with seeds 1 to 4 in run r10). The other 188 windows were not checked, and the last
-  draws added only 3 to 7 new windows each. On the ECO layout only the default draw of 100
-  windows ran (run r17, clean); the other windows of its changed area were not checked.
+  seeds 1 to 12 covered 308 windows together on release 1.0's layout, all clean (run r15;
+  236 with seeds 1 to 4 in run r10), and 312 on the ECO layout, all clean (run r18). Of the
+  205 windows that hold an ECO cell, a removed cell or a rerouted net, 163 were drawn and 42
+  were not, two of them with ECO cells (`runs/excerpts/r18-drc-windows.txt`). The windows
+  that no draw reached were not checked, and the last draws added only 4 to 8 new windows
+  each.
 - The SRAM macro has a typical-only Liberty view with a 10% derate at every corner, so every
   path through it is an estimate, and its power is only its Liberty power and the stated
   1.5 mW, so the power and the IR drop are estimates too.
@@ -114,10 +121,10 @@ Open, and not checked or resting on an estimate:
   setup), so the aim of no edge over capacity is not reached. The ECO's cells lie next to
   that column, and its incremental global route also rerouted 201 nets whose pins did not
   change, so sign-off counts 2,781 nets rerouted by the ECO (run r17).
-- ECO 1's bench checks `BEST_CHANGED` and `IRQ_STATUS` bit 5 across a control reset with the
-  interrupt disabled only: with it enabled, release 1.0's bench expects `ctrl_irq` to fall one
-  control edge earlier than the RTL drives it, and the interface gives no bound. The clear of
-  `IRQ_STATUS` bit 1 is not exercised by any run.
+- `ctrl_irq` is compared with the reset rule at every edge in the control reset and both-reset
+  cases that run r18 sets up. A core reset alone with an interrupt enabled is only checked
+  where a run happens to have one enabled. The interrupt sweeps raised sign-off's bench time
+  from 7.0 s to 12.8 s for release 1.0 and from 10.0 s to 14.3 s for release 1.1.
 - The ECO stage pairs registers by name. A change that renames a register, moves logic across
   a register, or changes a port or a macro pin stops the stage rather than being patched.
 
@@ -133,7 +140,8 @@ content of one of its inputs changes (hash stamps in `build/stamps/`), not its d
 | `make place`, `make cts`, `make route`, `make final` | the stages, each saved in `build/bsc/<stage>/` |
 | `make groute` | global route alone after the tree, to judge a floorplan or tree change |
 | `make signoff` | the whole flow to GDS and the ECO on it, the sign-off command on both (`SIGNOFF_FLAGS=--release` for the release bars), and the project's own scripts; `make signoff-base` stops after release 1.0 |
-| `make drc-seeds`, `make drc-windows` | the sign-off DRC with seeds 1 to 4, and the windows that the draws covered together |
+| `make drc-seeds`, `make drc-windows` | the sign-off DRC with seeds 1 to 4 (one target a draw, so `make -j` runs them side by side), and the windows that the draws covered together |
+| `make worst-paths` | worst paths by unit and port group at SS and FF with a sign-off run's parasitics |
 | `make ir` | the flow's static IR drop of the final layout, fed at the M7 pins and on the sign-off run's power when it is there, in `build/bsc/ir/` |
 | `make handoff` | GDS, DEF, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC that reads alone, pin order, the seven-metal script and the IR report, in `build/bsc/handoff/` |
 | `make check-handoff-sdc`, `make check-views`, `make integration-figures` | the hand-off SDC read back against the sign-off slacks, the timing views against flat timing, the integration figures |
@@ -143,6 +151,8 @@ content of one of its inputs changes (hash stamps in `build/stamps/`), not its d
 | `make eco-signoff`, `make eco-checks` | the sign-off command on `signoff/bsc_eco1.toml`, and the project's own scripts on the ECO layout |
 | `make eco-handoff`, `make eco-views` | the hand-off views of the ECO layout, and its timing views against flat timing |
 | `make eco-frozen`, `make eco-frozen-bad`, `make eco-picture` | the frozen table of the ECO configuration, its bad input, the ECO pictures in `doc/` |
+| `make eco-worst-paths`, `make eco-integration-figures` | the port groups and the integration figures of the ECO layout |
+| `make eco-drc-seeds`, `make eco-drc-windows`, `make eco-drc-windows-bad` | sign-off's DRC draws on the ECO layout (default and seeds 1 to 12), the windows of its changed area that they reached, and the four bad inputs of that count |
 | `make ci` | the landing check (the test command) |
 
 `build/` may be a link to a folder under `/var/cache`. The test command is `make ci`, which
