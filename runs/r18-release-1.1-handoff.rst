@@ -1,5 +1,5 @@
 r18: release 1.1 hand-off, interrupt rules and the ECO layout's own figures
-==========================================================================
+===========================================================================
 
 This run brings the bench, the interface and the integration notes of release 1.1 up to the
 layout that is handed off. No layout changed: a fresh clone of commit 850cb97 built release
