@@ -15,6 +15,8 @@ orfs_command = $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/config.mk \
   WORK_HOME=$(BUILD)/bsc/orfs \
   BSC_BUILD=$(BUILD) \
+  SDC_FILE=$(FLOW_SDC) \
+  BSC_SDC_FILE=$(FLOW_SDC) \
   OPENROAD_EXE=$(LAYPNR) \
   NUM_CORES=$(THREADS) \
   -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
