@@ -813,3 +813,37 @@ eco-signoff: $(ECO_FINAL)/bsc.gds
 	$(ECO_FROZEN) --check
 	signoff run signoff/bsc_eco1.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(ECO_SIGNOFF_OUT)
 	$(MAKE) --no-print-directory eco-checks
+
+# SPEED GRADE 983.04 MHZ
+# Release 1.1's function on a layout of its own at a core period of 1,017.25 ps. The source is the
+# ECO's changed copy with g983/g983.patch on top, and release 1.0's whole flow runs on it in a
+# build folder of its own, with the grade's constraints. G983_PATCH= leaves the patch out (the
+# trial of release 1.1's RTL at the new period).
+G983_DIR       ?= $(BUILD)/g983
+G983_SRC        = $(G983_DIR)/src
+G983_PATCH     ?= g983/g983.patch
+G983_NAME       = $(notdir $(G983_DIR))
+G983_RTL_FILES  = $(addprefix $(G983_SRC)/,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ROOT)/design.json'))['files']))"))
+G983_FINAL      = $(G983_DIR)/bsc/final
+G983_PLACE      = $(G983_DIR)/bsc/place
+
+.PHONY: g983-src
+
+g983-src: $(G983_SRC)/.done
+
+$(STAMP_DIR)/$(G983_NAME)-src: $(ECO_SRC)/.done $(G983_PATCH) FORCE
+	+$(call write_stamp,g983 $(G983_PATCH),,$(G983_SRC)/.done)
+
+$(G983_SRC)/.done: $(STAMP_DIR)/$(G983_NAME)-src
+	rm -rf $(G983_SRC)
+	mkdir -p $(G983_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests $(G983_SRC)/
+	$(if $(G983_PATCH),patch -p1 -s -d $(G983_SRC) < $(G983_PATCH))
+	cd $(G983_SRC) && find . -type f ! -name .done | LC_ALL=C sort | xargs sha256sum > .done
+
+# Any target of the flow above on the grade: make g983-place, g983-final, g983-scan-flush and so on.
+G983_MAKE = $(MAKE) --no-print-directory BUILD=$(G983_DIR) RTL_FILES="$(G983_RTL_FILES)" \
+  SYNTH_SDC=$(ROOT)/constraints/bsc983_func.sdc FLOW_SDC=$(ROOT)/constraints/bsc983_flow.sdc
+
+g983-%: g983-src platform
+	+$(G983_MAKE) $*

@@ -1,7 +1,10 @@
 source [file join [file dirname [info script]] bsc_ports.tcl]
 
 # CLOCKS
-set core_period 1162.57
+# The speed grade sets its own period before it reads this file.
+if {![info exists core_period]} {
+  set core_period 1162.57
+}
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
