@@ -358,8 +358,10 @@ drc-windows:
 
 # CONTINUOUS INTEGRATION
 # The function groups of sign-off come first, then the flow through placement and the placed
-# design's checks, and last the ECO's design and bench on its changed copy.
+# design's checks, then the ECO's design and bench on its changed copy, and last the speed grade's
+# function groups, its flow through placement with the same checks, and its equivalence.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
+CI_G983_CHECKS    ?= lock,design,bench,mutants
 
 ci:
 	$(PYTHON) model/check_model.py
@@ -373,11 +375,18 @@ ci:
 	signoff run signoff/bsc.toml --early $(PLACE_DIR)/bsc.def -j $(THREADS)
 	$(MAKE) --no-print-directory eco-src
 	signoff run signoff/bsc_eco1.toml --only design,bench --out $(BUILD)/signoff_ci_eco1 -j $(THREADS)
+	$(MAKE) --no-print-directory g983-src
+	signoff run signoff/bsc_983.toml --only $(CI_G983_CHECKS) --out $(BUILD)/signoff_ci_983 -j $(THREADS)
+	$(MAKE) --no-print-directory g983-place g983-check-placed
+	$(PYTHON) flow/check_floorplan.py --def $(G983_PLACE)/bsc.def --chains $(G983_PLACE)/scan_chains.txt
+	signoff run signoff/bsc_983.toml --early $(G983_PLACE)/bsc.def --out $(BUILD)/signoff_ci_983_early -j $(THREADS)
+	$(MAKE) --no-print-directory g983-equiv
+	$(MAKE) --no-print-directory g983-units g983-units-bad g983-even-distance
 
 # SIGN-OFF
 # The whole flow to GDS, the sign-off command on it, then the project's own scripts on the
 # final netlist and layout; signoff-base does this for release 1.0, and signoff goes on with
-# the ECO.
+# the ECO and the speed grade.
 SIGNOFF_OUT ?= $(BUILD)/signoff/bsc
 
 # SIGNOFF_FLAGS=--release holds both runs to the release bars.
@@ -387,6 +396,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: signoff-base
 	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory g983-signoff
 
 signoff-base: final
 	signoff run signoff/bsc.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)
@@ -847,3 +857,52 @@ G983_MAKE = $(MAKE) --no-print-directory BUILD=$(G983_DIR) RTL_FILES="$(G983_RTL
 
 g983-%: g983-src platform
 	+$(G983_MAKE) $*
+
+# GRADE FUNCTION
+# The units whose ports keep release 1.1's behaviour (the report link and the estimate memory) are
+# proved sequentially equivalent to release 1.1's, and a registered take of rpt_ready must fail
+# that proof. The estimate memory's schedule check must stop the workload run of a patch whose
+# transform writes back an even number of cycles after its read.
+.PHONY: g983-units g983-units-bad g983-even-distance
+
+g983-units: g983-src platform
+	PLATFORM_DIR=$(PLATFORM_DIR) sh tools/unit_equiv_all.sh $(ECO_SRC)/rtl $(G983_SRC)/rtl $(REAL_BUILD)/$(G983_NAME)/units
+
+g983-units-bad: g983-src platform
+	PLATFORM_DIR=$(PLATFORM_DIR) sh tests/unit_equiv_bad/run.sh $(ECO_SRC)/rtl $(G983_SRC)/rtl $(REAL_BUILD)/$(G983_NAME)/units_bad
+
+g983-even-distance: eco-src
+	sh g983/check_even_distance.sh
+
+# GRADE SIGN-OFF
+# The sign-off command on the grade's configuration, then the project's own scripts on its final
+# netlist and layout: scan flush, four-state check, equivalence with the grade's RTL, grid, layers,
+# SLVT share and the floorplan and scan check.
+G983_SIGNOFF_OUT ?= $(BUILD)/signoff/bsc_983
+
+.PHONY: g983-signoff g983-checks g983-handoff g983-views g983-lef-pins g983-lef-pins-bad
+
+g983-signoff: g983-final
+	signoff run signoff/bsc_983.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(G983_SIGNOFF_OUT)
+	$(MAKE) --no-print-directory g983-checks
+
+g983-checks: g983-final
+	+$(G983_MAKE) scan-flush SCAN_NETLIST=$(G983_FINAL)/bsc.v
+	+$(G983_MAKE) xcheck xcheck-netlist XCHECK_NETLIST=$(G983_FINAL)/bsc.v
+	+$(G983_MAKE) equiv EQUIV_NETLIST=$(G983_FINAL)/bsc.v
+	+$(G983_MAKE) checks
+	$(PYTHON) flow/check_floorplan.py --def $(G983_FINAL)/bsc.def --chains $(G983_PLACE)/scan_chains.txt
+
+# The grade's hand-off views from its sign-off run, and its abstract's pins against release 1.1's.
+g983-handoff: g983-final
+	+$(G983_MAKE) handoff-views SIGNOFF_OUT=$(G983_SIGNOFF_OUT) HANDOFF_CONFIG=signoff/bsc_983.toml
+
+g983-views:
+	+$(G983_MAKE) check-views SIGNOFF_OUT=$(G983_SIGNOFF_OUT)
+
+g983-lef-pins:
+	$(PYTHON) flow/compare_lef_pins.py --reference $(ECO_DIR)/handoff/bsc.lef --candidate $(G983_DIR)/bsc/handoff/bsc.lef
+
+# One pin moved by a track and one renamed must each fail the comparison.
+g983-lef-pins-bad:
+	sh tests/lef_pins_bad/run.sh $(PYTHON) $(ECO_DIR)/handoff/bsc.lef $(G983_DIR)/bsc/lef_pins_bad

@@ -53,7 +53,7 @@ foreach path $paths {
 
 # TABLE
 puts "\nSETUP ENDPOINTS AT SS WITH LESS THAN $margin PS: [llength $paths] (read at most $limit)"
-puts [format "%-18s %9s %10s %10s  %s" group endpoints "tns ps" "worst ps" "worst path"]
+puts [format "%-18s %9s %10s %10s  %s" group endpoints "sum ps" "worst ps" "worst path"]
 foreach group [lsort -command {apply {{a b} {
     upvar groups groups
     expr {[lindex [dict get $groups $a] 2] < [lindex [dict get $groups $b] 2] ? -1 : 1}}}} [dict keys $groups]] {
