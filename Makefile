@@ -415,7 +415,8 @@ signoff-base: final
 IR_DIR      ?= $(BUILD)/bsc/ir
 IR_CORNER   ?= TT
 IR_TABLE    ?= $(SIGNOFF_OUT)/power/instances.tsv
-IR_MACRO_MW  = $(shell $(PYTHON) -c "import tomllib; print(tomllib.load(open('$(ROOT)/signoff/bsc.limits.toml', 'rb'))['power']['macro_mw']['fakeram_256x64'])")
+IR_LIMITS   ?= signoff/bsc.limits.toml
+IR_MACRO_MW  = $(shell $(PYTHON) -c "import tomllib; print(tomllib.load(open('$(ROOT)/$(IR_LIMITS)', 'rb'))['power']['macro_mw']['fakeram_256x64'])")
 IR_LAYOUT    = $(if $(IR_ODB),ODB=$(abspath $(IR_ODB)),DEF=$(FINAL_DIR)/bsc.def SPEF=$(FINAL_DIR)/bsc.spef \
                  $(if $(wildcard $(IR_TABLE)),IR_POWER=$(abspath $(IR_TABLE))))
 IR_OPTIONS   = $(foreach name,IR_MACRO_MW IR_GRID IR_FEED_PITCH IR_FEED_STRAPS,$(if $($(name)),$(name)=$($(name))))
@@ -469,7 +470,8 @@ handoff-views:
 	cp $(HANDOFF_LAYOUT)/bsc.gds $(HANDOFF_LAYOUT)/bsc.def $(HANDOFF_LAYOUT)/bsc.v $(HANDOFF_LAYOUT)/bsc.spef $(HANDOFF_WORK)/out/
 	cp flow/pin_order.txt flow/make_platform.py $(HANDOFF_WORK)/out/
 	for mode in $(HANDOFF_MODES); do \
-	  PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(HANDOFF_LAYOUT)/bsc.def SPEF=$(HANDOFF_LAYOUT)/bsc.spef SDC=constraints/bsc_$$mode.sdc \
+	  sdc=constraints/bsc_$$mode.sdc; [ $$mode = func ] && sdc=$(SYNTH_SDC); \
+	  PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(HANDOFF_LAYOUT)/bsc.def SPEF=$(HANDOFF_LAYOUT)/bsc.spef SDC=$$sdc \
 	    OUT=$(HANDOFF_WORK)/out/bsc_$$mode.sdc \
 	    openroad -no_splash -threads $(THREADS) -exit flow/write_handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$$mode.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/sdc_$$mode.log; exit 1; }; \
@@ -478,7 +480,7 @@ handoff-views:
 	cp -r $(SIGNOFF_IR) $(HANDOFF_WORK)/out/ir
 	$(PYTHON) flow/ir_readme.py --report $(SIGNOFF_OUT)/report.json --config $(HANDOFF_CONFIG) \
 	  --handoff $(HANDOFF_WORK)/out --out $(HANDOFF_WORK)/out/ir/README.txt
-	grep -v -E '^[[:space:]]*set_driving_cell' $(SYNTH_SDC) > $(HANDOFF_WORK)/bsc_func.sdc
+	$(NO_DRIVER_SDC) > $(HANDOFF_WORK)/bsc_func.sdc
 	cp constraints/bsc_ports.tcl $(HANDOFF_WORK)/
 	for corner in $(VIEW_CORNERS); do \
 	  PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner DEF=$(HANDOFF_LAYOUT)/bsc.def SPEF=$(HANDOFF_LAYOUT)/bsc.spef \
@@ -540,7 +542,9 @@ INTEGRATION_LAYOUT ?= $(FINAL_DIR)
 VIEW_DIR        ?= $(HANDOFF_DIR)
 VIEWS_LAYOUT    ?= $(FINAL_DIR)
 LAYOUT_NAME     ?= the final layout in $(VIEWS_LAYOUT)
-NO_DRIVER_SDC    = grep -v -E '^[[:space:]]*set_driving_cell' $(SYNTH_SDC)
+SDC_PERIOD      ?=
+NO_DRIVER_SDC    = { $(if $(SDC_PERIOD),echo 'set core_period $(SDC_PERIOD)';) \
+                     grep -v -E '^[[:space:]]*set_driving_cell' constraints/bsc_func.sdc; }
 
 check-views:
 	rm -rf $(VIEWS_CHECK_DIR)
@@ -853,7 +857,8 @@ $(G983_SRC)/.done: $(STAMP_DIR)/$(G983_NAME)-src
 
 # Any target of the flow above on the grade: make g983-place, g983-final, g983-scan-flush and so on.
 G983_MAKE = $(MAKE) --no-print-directory BUILD=$(G983_DIR) RTL_FILES="$(G983_RTL_FILES)" \
-  SYNTH_SDC=$(ROOT)/constraints/bsc983_func.sdc FLOW_SDC=$(ROOT)/constraints/bsc983_flow.sdc
+  SYNTH_SDC=$(ROOT)/constraints/bsc983_func.sdc FLOW_SDC=$(ROOT)/constraints/bsc983_flow.sdc SDC_PERIOD=1017.25 \
+  IR_LIMITS=signoff/bsc_983.limits.toml
 
 g983-%: g983-src platform
 	+$(G983_MAKE) $*
@@ -880,7 +885,8 @@ g983-even-distance: eco-src
 # SLVT share and the floorplan and scan check.
 G983_SIGNOFF_OUT ?= $(BUILD)/signoff/bsc_983
 
-.PHONY: g983-signoff g983-checks g983-handoff g983-views g983-lef-pins g983-lef-pins-bad
+.PHONY: g983-signoff g983-checks g983-handoff g983-views g983-worst-paths g983-integration-figures \
+        g983-lef-pins g983-lef-pins-bad
 
 g983-signoff: g983-final
 	signoff run signoff/bsc_983.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(G983_SIGNOFF_OUT)
@@ -892,17 +898,33 @@ g983-checks: g983-final
 	+$(G983_MAKE) equiv EQUIV_NETLIST=$(G983_FINAL)/bsc.v
 	+$(G983_MAKE) checks
 	$(PYTHON) flow/check_floorplan.py --def $(G983_FINAL)/bsc.def --chains $(G983_PLACE)/scan_chains.txt
+	$(MAKE) --no-print-directory g983-lef-pins g983-lef-pins-bad
 
-# The grade's hand-off views from its sign-off run, and its abstract's pins against release 1.1's.
+# The grade's hand-off views from its sign-off run.
 g983-handoff: g983-final
 	+$(G983_MAKE) handoff-views SIGNOFF_OUT=$(G983_SIGNOFF_OUT) HANDOFF_CONFIG=signoff/bsc_983.toml
 
 g983-views:
-	+$(G983_MAKE) check-views SIGNOFF_OUT=$(G983_SIGNOFF_OUT)
+	+$(G983_MAKE) check-views check-views-bad SIGNOFF_OUT=$(G983_SIGNOFF_OUT)
 
-g983-lef-pins:
-	$(PYTHON) flow/compare_lef_pins.py --reference $(ECO_DIR)/handoff/bsc.lef --candidate $(G983_DIR)/bsc/handoff/bsc.lef
+g983-worst-paths:
+	+$(G983_MAKE) worst-paths WORST_SIGNOFF=$(G983_SIGNOFF_OUT)
 
-# One pin moved by a track and one renamed must each fail the comparison.
+g983-integration-figures:
+	+$(G983_MAKE) integration-figures LAYOUT_NAME="the speed grade's layout in $(G983_FINAL)"
+
+# The abstracts of the grade's and release 1.1's final layouts, written by the hand-off's script,
+# must have equal pins. One pin moved by a track and one renamed must each fail the comparison.
+LEF_PINS_DIR = $(G983_DIR)/lef_pins
+
+g983-lef-pins: g983-final eco
+	mkdir -p $(LEF_PINS_DIR)
+	for layout in $(ECO_FINAL):release_1.1 $(G983_FINAL):grade; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) DEF=$${layout%%:*}/bsc.def LEF=$(LEF_PINS_DIR)/$${layout##*:}.lef \
+	    $(layout_session) flow/write_abstract.tcl > $(LEF_PINS_DIR)/$${layout##*:}.log 2>&1 \
+	    || { tail -20 $(LEF_PINS_DIR)/$${layout##*:}.log; exit 1; }; \
+	done
+	$(PYTHON) flow/compare_lef_pins.py --reference $(LEF_PINS_DIR)/release_1.1.lef --candidate $(LEF_PINS_DIR)/grade.lef
+
 g983-lef-pins-bad:
-	sh tests/lef_pins_bad/run.sh $(PYTHON) $(ECO_DIR)/handoff/bsc.lef $(G983_DIR)/bsc/lef_pins_bad
+	sh tests/lef_pins_bad/run.sh $(PYTHON) $(LEF_PINS_DIR)/release_1.1.lef $(LEF_PINS_DIR)/bad
