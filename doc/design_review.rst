@@ -134,6 +134,33 @@ Later findings
      - Thirteen draws of sign-off's own sample on the ECO layout, and a count of which of the ECO's windows they reached.
      - run r18 (windows covered, with their markers, and those not reached)
 
+Speed grade 983.04 MHz
+----------------------
+
+The plan's section "Speed grade 983.04 MHz", its locked limits and release 1.1's RTL, reports
+and worst paths were checked against the faster clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A group is read at an even cycle R and written back at R+9. With the product split and ``ret_pipe`` one deeper, the write lands at R+10, in the next group's read cycle. ``bsc_est_mem`` ORs the read and write addresses per lane and gives every bank of the group the write enable, so every group of every stage is corrupted.
+     - high
+     - The read-to-write distance stays odd: the added engine cycle moves the write-back by two cycles (R+11), with the first result held two cycles and the second one. No counter changes, and each boundary costs 2 more cycles, 24 a transform. Plan, "Speed grade 983.04 MHz".
+     - the locked bench's 12 runs on the grade's RTL and netlists at 1.01725 ns (sign-off bench and gatesim), and the estimate memory's check that a transform read and write never share a cycle, which stops the workload run of ``g983/even_distance.patch`` (``make g983-even-distance``, runs r19 and r20)
+   * - With the take of ``rpt_ready`` registered, a full FIFO whose words leave at c0, c0+2, c0+4 and c0+6 still reads ``used`` 13 at c0+7, so a report built then is dropped, counted in ``DROP_COUNT`` and flagged in ``IRQ_STATUS`` bit 1 instead of bit 0, although it fits. The locked bench holds ``rpt_ready`` low until every report is built, so it cannot see this.
+     - medium
+     - ``rpt_ready`` only selects between precomputed next states of ``used``, ``report_count`` and ``rpt_valid``, so counts, room test and handshake change on release 1.1's edges. Plan, "Speed grade 983.04 MHz".
+     - ``make g983-units``: ``bsc_report`` and ``bsc_est_mem`` proved sequentially equivalent to release 1.1's at their ports after a common reset, registers free; ``make g983-units-bad``: the registered take is NOT EQUIVALENT (run r19)
+   * - The plan said every port path loses 145.3 ps. The control ports are timed on ``ctrl_clk``, whose period loses 290.6 ps, so their slack falls from +898.0 to about +607.4 ps.
+     - low
+     - The plan gives both figures and the time left inside the block for every group. Plan, "Speed grade 983.04 MHz", "Port budgets".
+     - the grade's port groups at SS and FF (run r20)
+
 Covering runs
 -------------
 

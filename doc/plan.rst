@@ -477,3 +477,173 @@ Timing plan
   decision of the tracker is one cycle by requirement.
 - LVT is the base flavour for flops and the clock tree. SLVT is used only by timing repair
   and is held to 28% of cells by the floorplan check.
+
+Speed grade 983.04 MHz
+----------------------
+
+The speed grade is release 1.1's function on a layout of its own for modems that clock the
+FFT and this block at 983.04 MHz (32 x 30.72 MHz). It keeps the die, the pins and their order,
+the registers (``ID`` version 2) and every cycle rule of the interface, so it drops into the
+modem's floorplan in place of release 1.1. Releases 1.0 and 1.1 keep building unchanged.
+
+Clocks and margins
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - speed grade
+   * - ``core_clk``
+     - 860.16 MHz, 1,162.57 ps
+     - 983.04 MHz, 1,017.25 ps (rounded down from 1,017.253 ps)
+   * - ``ctrl_clk``
+     - 2,325.14 ps
+     - 2,034.50 ps, still divided by 2 outside the block
+   * - uncertainty, OCV, corners, modes
+     - 35 / 8 ps, 5% (10% on the SRAMs), setup at SS, hold at SS and FF, ``func`` and ``shift`` at 100 MHz
+     - the same
+   * - SRAM power for IR
+     - 1.5 mW per macro
+     - 1.72 mW per macro (1.5 mW x 32 / 28 = 1.714 mW, rounded up)
+
+The constraints are release 1.0's with the core period set before they are read
+(``constraints/bsc983_func.sdc`` and ``bsc983_flow.sdc``), so that every derived value, the
+control period, the scan budgets in ``func`` and the reset bound follow it.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets stay in picoseconds, because they come from the neighbours' wires and output
+stages, which do not speed up with this block. The time left inside the block for a port path
+is the period less the budget and the 35 ps of setup uncertainty, so every core port path
+loses the whole 145.3 ps that the period loses, and every control port path loses 290.6 ps.
+The last column adds that loss to release 1.1's worst slack of the group at SS (run r18).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - budget
+     - inside the block, 1.1
+     - inside the block, grade
+     - 1.1's worst slack moved to the grade
+   * - ``s_*`` inputs
+     - 465 ps
+     - 662.6 ps
+     - 517.3 ps
+     - +172.4 - 145.3 = +27.1 ps
+   * - ``rpt_ready``
+     - 580 ps
+     - 547.6 ps
+     - 402.3 ps
+     - +110.9 - 145.3 = -34.4 ps
+   * - ``rpt_*`` outputs
+     - 580 ps
+     - 547.6 ps
+     - 402.3 ps
+     - +273.4 - 145.3 = +128.1 ps
+   * - ``beam_*`` outputs
+     - 630 ps
+     - 497.6 ps
+     - 352.3 ps
+     - +227.8 - 145.3 = +82.5 ps
+   * - ``ctrl_*`` inputs
+     - 1,050 ps on ``ctrl_clk``
+     - 1,240.1 ps
+     - 949.5 ps
+     - +898.0 - 290.6 = +607.4 ps
+   * - scan ports in ``func``
+     - 20% of the period
+     - 232.5 / 465.0 ps
+     - 203.5 / 406.9 ps
+     - scan is idle in ``func``
+   * - every port in ``shift``
+     - 20% of 10 ns
+     - 2,000 ps
+     - 2,000 ps
+     - unchanged
+
+Only ``rpt_ready`` would fail as release 1.1 stands. Hold budgets are 0 ps in both grades.
+
+RTL changes
+~~~~~~~~~~~
+
+A trial synthesis and placement of release 1.1's RTL at the new period (run r19) failed no
+endpoint at SS, but left 93 within 60 ps of failing: 59 on the butterfly products (worst
++16.0 ps), 31 on the detector's squares and sum (+16.9 ps) and ``rpt_ready`` (+36.6 ps), with
+every other unit above +44 ps. The grade's patch (``g983/g983.patch``, applied after
+``eco/eco1.patch``) splits exactly those paths with hand-written stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+     - latency
+   * - butterfly
+     - each 16 x 16 product as two registered 16 x 8 half products (``w``'s signed high byte and unsigned low byte), added in the next stage
+     - output 4 cycles after the input register (was 3)
+   * - transform
+     - write-back 11 cycles after the read (was 9); the first result is held two cycles and the second one
+     - +2 cycles per stage boundary, +24 per transform
+   * - detector
+     - each square as three byte products (high squared, low squared, cross) added in the next stage; the sum of four squares as two sums per stream, then their total; the threshold product as two 16 x 8 halves of the noise floor, added in the first cycle of pass 2
+     - +2 cycles per pass, +4 to the end of detection
+   * - report link
+     - ``rpt_ready`` only selects between precomputed next states of ``used``, ``report_count`` and ``rpt_valid``
+     - none: counts, room test and handshake change on release 1.1's edges
+   * - tracker
+     - none; the one-cycle hysteresis decision and the 8-cycle update are closed by placement and sizing
+     - none
+
+The read-to-write distance of the transform must stay odd. Each bank port ORs the read and
+write addresses of its lane and every bank of a group takes the write enable, so a write in a
+read cycle corrupts both. One added engine cycle therefore moves the write-back by two, never
+by one. A simulation check in ``bsc_est_mem`` stops the bench if a transform read and write
+share a cycle. A registered take of ``rpt_ready`` is not allowed either: ``used`` would lag
+one cycle, and a report built in the cycle after the fourth take of a full FIFO would be
+dropped although it fits.
+
+Cycle budget at 2 engines, as in section "Sequencer":
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - release 1.1
+     - speed grade
+   * - ingest pipeline tail
+     - 16
+     - 16
+   * - transform
+     - 24,576
+     - 24,576
+   * - stage drains
+     - 12 x 16 = 192
+     - 12 x 18 = 216
+   * - detection passes 1 and 2
+     - 2,560
+     - 2,560
+   * - detector pipeline, tracker update, report
+     - 40
+     - 44
+   * - rescan
+     - 70
+     - 70
+   * - total
+     - 27,454
+     - 27,482 (limit 32,000)
+   * - measured on the workload (``FIGURE measurement_cycles``)
+     - 26,934 (run r18)
+     - 26,962 (run r19)
+
+Floorplan, clock and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade starts from release 1.0's floorplan scripts, grid and clock plan unchanged: 549
+rows, the same macro rows and bands, the same pin script and order, the same tree rules and
+the same straps. Run r19 found no path, congestion or picture that gave a reason to move a
+macro, a band or the clock root. Total power rises about in proportion to the clock, so
+the IR drop is judged again with 1.72 mW per SRAM against the same 3% per rail.
