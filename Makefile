@@ -389,8 +389,10 @@ ci:
 # the ECO and the speed grade.
 SIGNOFF_OUT ?= $(BUILD)/signoff/bsc
 
-# SIGNOFF_FLAGS=--release holds both runs to the release bars.
+# SIGNOFF_FLAGS=--release holds every run to the release bars. SIGNOFF_JOBS sets the sign-off
+# command's parallel jobs apart from the layout's pinned thread count.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= $(THREADS)
 
 .PHONY: signoff-base
 
@@ -399,7 +401,7 @@ signoff: signoff-base
 	$(MAKE) --no-print-directory g983-signoff
 
 signoff-base: final
-	signoff run signoff/bsc.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)
+	signoff run signoff/bsc.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(FINAL_DIR)/bsc.v
 	$(MAKE) --no-print-directory xcheck xcheck-netlist XCHECK_NETLIST=$(FINAL_DIR)/bsc.v
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FINAL_DIR)/bsc.v
@@ -825,7 +827,7 @@ eco-drc-windows-bad:
 
 eco-signoff: $(ECO_FINAL)/bsc.gds
 	$(ECO_FROZEN) --check
-	signoff run signoff/bsc_eco1.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(ECO_SIGNOFF_OUT)
+	signoff run signoff/bsc_eco1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT)
 	$(MAKE) --no-print-directory eco-checks
 
 # SPEED GRADE 983.04 MHZ
@@ -889,7 +891,7 @@ G983_SIGNOFF_OUT ?= $(BUILD)/signoff/bsc_983
         g983-lef-pins g983-lef-pins-bad
 
 g983-signoff: g983-final
-	signoff run signoff/bsc_983.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(G983_SIGNOFF_OUT)
+	signoff run signoff/bsc_983.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(G983_SIGNOFF_OUT)
 	$(MAKE) --no-print-directory g983-checks
 
 g983-checks: g983-final
