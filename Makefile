@@ -913,7 +913,7 @@ g983-worst-paths:
 	+$(G983_MAKE) worst-paths WORST_SIGNOFF=$(G983_SIGNOFF_OUT)
 
 g983-integration-figures:
-	+$(G983_MAKE) integration-figures LAYOUT_NAME="the speed grade's layout in $(G983_FINAL)"
+	+$(G983_MAKE) integration-figures LAYOUT_NAME="the speed grade's layout in $(patsubst $(ROOT)/%,%,$(G983_FINAL))"
 
 # The abstracts of the grade's and release 1.1's final layouts, written by the hand-off's script,
 # must have equal pins. One pin moved by a track and one renamed must each fail the comparison.

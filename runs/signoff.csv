@@ -15,6 +15,22 @@ bsc,setup_slack_ns,0.084521
 bsc,synth_cells,47567
 bsc,timed_endpoints,46078
 bsc,wire_length_um,623767
+bsc_983,bench_butterfly_engines,2
+bsc_983,bench_measurement_cycles,26962
+bsc_983,cell_area_um2,9092.48
+bsc_983,core_area_um2,44584.6
+bsc_983,die_area_um2,46543
+bsc_983,excepted_endpoints,4
+bsc_983,exceptions,5
+bsc_983,hold_slack_ns,0.003582
+bsc_983,max_delays_ns,1.01725
+bsc_983,measurement_cycle_engines,53924
+bsc_983,period_ns,1.01725
+bsc_983,power_mw,125.515
+bsc_983,setup_slack_ns,0.043824
+bsc_983,synth_cells,51289
+bsc_983,timed_endpoints,50646
+bsc_983,wire_length_um,667893
 bsc_eco1,bench_butterfly_engines,2
 bsc_eco1,bench_measurement_cycles,26934
 bsc_eco1,cell_area_um2,8411.65
