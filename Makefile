@@ -915,6 +915,12 @@ g983-worst-paths:
 g983-integration-figures:
 	+$(G983_MAKE) integration-figures LAYOUT_NAME="the speed grade's layout in $(patsubst $(ROOT)/%,%,$(G983_FINAL))"
 
+# The grade's layout picture for the README and its run record.
+.PHONY: g983-picture
+
+g983-picture: g983-final
+	convert $(G983_FINAL)/bsc.png -resize 640x -strip $(ROOT)/doc/bsc_983_layout.png
+
 # The abstracts of the grade's and release 1.1's final layouts, written by the hand-off's script,
 # must have equal pins. One pin moved by a track and one renamed must each fail the comparison.
 LEF_PINS_DIR = $(G983_DIR)/lef_pins
