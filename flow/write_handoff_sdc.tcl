@@ -172,7 +172,8 @@ proc resolve_file {path} {
     }
 
     regexp {^(\S+)(.*)$} $text -> name arguments
-    if {$name eq "set"} {
+    # A guarded default, such as the period that the speed grade sets first, only sets variables.
+    if {$name eq "set" || $name eq "if"} {
       uplevel #0 $text
       set spent 1
       continue
