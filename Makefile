@@ -381,7 +381,7 @@ ci:
 	$(PYTHON) flow/check_floorplan.py --def $(G983_PLACE)/bsc.def --chains $(G983_PLACE)/scan_chains.txt
 	signoff run signoff/bsc_983.toml --early $(G983_PLACE)/bsc.def --out $(BUILD)/signoff_ci_983_early -j $(THREADS)
 	$(MAKE) --no-print-directory g983-equiv
-	$(MAKE) --no-print-directory g983-units g983-units-bad g983-even-distance
+	$(MAKE) --no-print-directory g983-units g983-units-bad
 
 # SIGN-OFF
 # The whole flow to GDS, the sign-off command on it, then the project's own scripts on the
@@ -895,6 +895,7 @@ g983-signoff: g983-final
 	$(MAKE) --no-print-directory g983-checks
 
 g983-checks: g983-final
+	$(MAKE) --no-print-directory g983-units g983-units-bad g983-even-distance
 	+$(G983_MAKE) scan-flush SCAN_NETLIST=$(G983_FINAL)/bsc.v
 	+$(G983_MAKE) xcheck xcheck-netlist XCHECK_NETLIST=$(G983_FINAL)/bsc.v
 	+$(G983_MAKE) equiv EQUIV_NETLIST=$(G983_FINAL)/bsc.v

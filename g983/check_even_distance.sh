@@ -11,7 +11,9 @@ cp -a "$root/build/eco1/src/." "$work/"
 
 # BUILD
 files=$(cd "$work" && python3 -c "import json; print(' '.join(json.load(open('$root/design.json'))['files']))")
+# Split output and -O1 keep the C++ build to about a minute, as in sign-off's bench build.
 (cd "$work" && verilator --binary --timing --top bsc_tb --Mdir obj --build-jobs "$jobs" -Wno-fatal \
+  --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
   $files tb/models/fakeram_256x64.sv tb/bsc_tb.sv > build.log 2>&1) || {
   tail -20 "$work/build.log"
   echo "FAIL: the testbench did not build"
