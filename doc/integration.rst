@@ -237,3 +237,65 @@ its worst setup and hold slack must agree with the sign-off run within 3 ps
 renamed bus, a renamed port, budgets without their reference pins and a missing sign-off
 figure). A top level that times the block from the Liberty views needs no port budget, since
 each view holds the block's side of every port path.
+
+Speed grade 983.04 MHz
+----------------------
+
+The speed grade is a drop-in replacement of release 1.1 for a modem that clocks this block at
+983.04 MHz. Die, pins, pin order, layers, modes, resets, scan chains and the register map are
+those above, and the grade's abstract has the same pins as release 1.1's in name, order,
+layer and shape (``make g983-lef-pins``, run r20). What changes for the top level:
+
+- ``core_clk`` has a period of 1,017.25 ps and ``ctrl_clk`` one of 2,034.50 ps, with the same
+  20 ps pin-to-pin skew and the same uncertainty terms.
+- The port budgets stay in picoseconds (section "Port timing budgets").
+- ``s_ready`` can stay low after a repetition's last beat for up to the grade's measurement
+  time plus the clear, 26,962 cycles on the workload against 26,934 (Uzhhorod-BSC plan,
+  section "Speed grade 983.04 MHz").
+- On the workload at TT the grade takes 125.5 mW, with 1.72 mW for each SRAM (1.5 mW scaled by
+  32/28), and its static drop is 1.40% on VDD and 1.38% on VSS under the same strap feed (run
+  r20).
+
+``make g983-handoff`` builds the grade's views into ``build/g983/bsc/handoff/`` the same way
+as release 1.0's, from the grade's sign-off run. The figures below come from the grade's
+layout, timed flat as in section "Clock insertion and port loads" (``make
+g983-integration-figures``, run r20).
+
+====================================================  =====================  =====================  =====================
+clock                                                 SS                     TT                     FF
+====================================================  =====================  =====================  =====================
+core_clk to 11,523 registers                          181.3 / 208.2 / 234.6  132.7 / 155.7 / 177.5  105.1 / 126.3 / 146.4
+core_clk to 22 SRAM clock pins                        142.0 / 161.3 / 183.6  105.1 / 122.6 / 141.8  84.4 / 101.2 / 118.9
+core_clk, largest transition at a register clock pin  37.6                   28.1                   23.9
+core_clk, spread over 171 port registers              15.0                   15.4                   15.9
+ctrl_clk to 268 registers                             236.7 / 254.7 / 272.6  175.9 / 188.9 / 202.2  140.0 / 150.3 / 160.9
+ctrl_clk, largest transition at a register clock pin  32.8                   23.9                   19.7
+ctrl_clk, spread over 94 port registers               3.1                    2.1                    1.7
+====================================================  =====================  =====================  =====================
+
+The capacitance of an input is that of its net inside the block, the wire from the SPEF and the pins that it drives, which is also the pin capacitance of the Liberty views. The ranges leave out the inputs that drive nothing inside the block: ``ctrl_araddr`` (2 bits), ``ctrl_arprot`` (3 bits), ``ctrl_awaddr`` (2 bits), ``ctrl_awprot`` (3 bits).
+
+================  =====  =============  =============  =============
+inputs            ports  SS (fF)        TT (fF)        FF (fF)
+================  =====  =============  =============  =============
+sample_inputs     67     0.68 to 3.41   0.70 to 3.44   0.74 to 3.48
+report_inputs     1      0.98 to 0.98   1.03 to 1.03   1.10 to 1.10
+beam_inputs       1      2.52 to 2.52   2.54 to 2.54   2.58 to 2.58
+control_inputs    79     0.69 to 14.13  0.72 to 14.16  0.76 to 14.20
+reset_inputs      2      0.95 to 1.15   0.98 to 1.18   1.02 to 1.22
+scan_core_inputs  8      2.01 to 17.65  2.04 to 17.68  2.08 to 17.72
+scan_ctrl_inputs  1      6.38 to 6.38   6.41 to 6.41   6.45 to 6.45
+================  =====  =============  =============  =============
+
+Every output is driven by a cell of the kind named below, through the net inside the block. The transition is the largest at the pin under the constraints' load of 10 fF.
+
+=================  ===================================================================================================================  ===============  =======  =======  =======
+outputs            driving cell                                                                                                         net inside (fF)  SS (ps)  TT (ps)  FF (ps)
+=================  ===================================================================================================================  ===============  =======  =======  =======
+sample_outputs     BUFx2_ASAP7_75t_L                                                                                                    0.84 to 0.84     71.5     47.5     34.6
+report_outputs     BUFx2_ASAP7_75t_L, BUFx2_ASAP7_75t_R, BUFx2_ASAP7_75t_SL, BUFx3_ASAP7_75t_R, BUFx3_ASAP7_75t_SL, INVx1_ASAP7_75t_SL  0.21 to 19.82    185.5    132.6    107.5
+beam_outputs       BUFx2_ASAP7_75t_L, BUFx2_ASAP7_75t_R, BUFx2_ASAP7_75t_SL                                                             0.18 to 5.50     114.8    83.7     68.0
+control_outputs    BUFx2_ASAP7_75t_R, INVx1_ASAP7_75t_R                                                                                 0.16 to 7.75     158.7    106.8    86.9
+scan_core_outputs  BUFx2_ASAP7_75t_R, BUFx3_ASAP7_75t_R, BUFx4_ASAP7_75t_R                                                              0.29 to 22.01    207.7    175.7    161.7
+scan_ctrl_outputs  BUFx2_ASAP7_75t_R                                                                                                    6.34 to 6.34     134.9    87.7     63.6
+=================  ===================================================================================================================  ===============  =======  =======  =======
