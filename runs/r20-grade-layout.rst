@@ -160,3 +160,10 @@ Not done
 
 - Only sign-off's own DRC sample was drawn on this layout.
 - The 14 over-capacity gcell edges were not worked on, since detailed routing was clean.
+- The tree builder's stage balanced ``ctrl_clk`` to ``core_clk`` at the tree with placement
+  estimates (6 buffers ahead of ``ctrl_clk``, 268.6 against 262.3 ps). Timed flat with the
+  routed parasitics, ``ctrl_clk``'s mean insertion at SS is 254.7 ps and ``core_clk``'s
+  208.2 ps, 46.5 ps apart, where release 1.0 ended 3.9 ps apart. Every path between the clocks
+  passes at every corner in sign-off, so nothing was changed, but that margin is gone from
+  the crossings.
+

@@ -8,7 +8,9 @@ hysteresis best-beam decision, and sends beam commands to the RF controller and 
 the positioning engine. It is one flat block of 47,600 cells and 22 `fakeram_256x64` macros
 on ASAP7 cut to seven metals (M1 to M7), at 860.16 MHz. Release 1.1 adds an interrupt when a
 TRP's best beam changes (`BEST_CHANGED` at 0x0038, `IRQ_STATUS` bit 5, `ID` version 2), made
-as a functional ECO on the routed database of release 1.0.
+as a functional ECO on the routed database of release 1.0. The speed grade runs release 1.1's
+function at 983.04 MHz on a layout of its own, with the same die, pins and registers, and
+release 1.2 hands off both grades.
 
 ![Routed layout](doc/bsc_eco1_layout.png)
 
@@ -50,6 +52,35 @@ The port rows give the worst slack of each group at SS (setup) and FF (hold) fro
 `flow/report_worst_paths.tcl` on the ECO layout with sign-off's parasitics (`make
 eco-worst-paths`, `runs/excerpts/r18-worst-paths.txt`). Release 1.0's, from run r10, differ by
 0.5 ps at most.
+
+## Speed grade 983.04 MHz
+
+![Routed layout of the speed grade](doc/bsc_983_layout.png)
+
+The speed grade's routed block (run r20), 305.10 x 152.55 um, from release 1.0's floorplan,
+grid and clock scripts unchanged. Its RTL is release 1.1's with `g983/g983.patch`, which
+splits the butterfly products and the detector's squares, sum and threshold product into two
+stages each and makes `rpt_ready` reach only flop selects (Uzhhorod-BSC plan, section "Speed
+grade 983.04 MHz"). The sign-off configuration is `signoff/bsc_983.toml` with the locked
+`signoff/bsc_983.limits.toml`.
+
+| target | specification | measured | source |
+|---|---|---|---|
+| core clock | 983.04 MHz, setup at SS, hold at SS and FF | setup +43.8 ps at SS, hold +3.6 ps (worst, FF) | r20, slack |
+| control clock | 491.52 MHz, divided and synchronous | timed as a generated clock, no exception | r20, sdc |
+| uncertainty | 35 ps setup, 8 ps hold | 35 / 8 ps, 55 / 28 ps between the clocks | r20, sdc |
+| `s_*` budget 465 ps | setup at SS, hold at FF | inputs +107.9 / +25.7 ps, `s_ready` +241.2 / +111.6 ps | r20, worst paths |
+| `rpt_*` budget 580 ps | setup at SS, hold at FF | `rpt_ready` +129.4 / +34.2 ps, outputs +146.9 / +53.5 ps | r20, worst paths |
+| `beam_*` budget 630 ps | setup at SS, hold at FF | `beam_ready` +43.8 / +47.6 ps, outputs +132.4 / +57.6 ps | r20, worst paths |
+| `ctrl_*` budget 1,050 ps | setup at SS, hold at FF | inputs +604.8 / +3.6 ps, outputs +705.8 / +55.3 ps | r20, worst paths |
+| outline and pins | release 1.1's | 305.10 x 152.55 um; abstract pins equal to release 1.1's in name, order, layer and shape | r20, `make g983-lef-pins` |
+| SLVT share | at most 28% of cells | 4.4% | r20, `make g983-checks` |
+| layers | nothing above M7 | DEF and GDS on M1 to M7 only | r20, `make g983-checks` |
+| power grid | M7 at most 25%, M6 at most 15% of tracks | M7 9.5%, M6 9.0% | r20, `make g983-checks` |
+| static IR drop | at most 3% per rail, 1.72 mW per SRAM | 1.40% VDD, 1.38% VSS, 125.5 mW (estimate) | r20, ir, power |
+| measurement time | `measurement_cycles x engines <= 64,000` | 26,962 x 2 = 53,924 | r20, bench |
+| size | about 48,000 instances | 51,289 cells and 22 macros at synthesis | r20, size |
+| DRC, LVS, routing | no marker | 0 router violations, lvs passes, drc clean on sign-off's draw | r20 |
 
 ## Status
 
@@ -125,6 +156,17 @@ Open, and not checked or resting on an estimate:
   cases that run r18 sets up. A core reset alone with an interrupt enabled is only checked
   where a run happens to have one enabled. The interrupt sweeps raised sign-off's bench time
   from 7.0 s to 12.8 s for release 1.0 and from 10.0 s to 14.3 s for release 1.1.
+- Speed grade: sign-off's draw leaves five survivors, listed in `tb/pending` with their reasons.
+  Survivors 1, 5 and 108 are those of releases 1.0 and 1.1 in files that the grade leaves
+  unchanged. Survivors 21 (noise floor bit 11 stuck at 0 in the low half of the threshold
+  product) and 92 (the high half loaded in every cycle) are in the grade's new logic. The
+  locked bench cannot be given a better test for them: 92 differs at the detector's ports,
+  and the unit proof of 21 gave no answer in 900 s (run r20).
+- Speed grade: global route ends with 14 gcell edges one track over the derated capacity
+  (release 1.0: 7), and detailed routing is clean. After routing, `ctrl_clk`'s mean insertion
+  at SS is 46.5 ps later than `core_clk`'s, because the tree's balancing stage works on
+  placement estimates; the crossings pass at every corner (run r20).
+- Speed grade: only sign-off's own DRC draw of 100 windows ran on its layout.
 - The ECO stage pairs registers by name. A change that renames a register, moves logic across
   a register, or changes a port or a macro pin stops the stage rather than being patched.
 
@@ -139,7 +181,7 @@ content of one of its inputs changes (hash stamps in `build/stamps/`), not its d
 | `make synth` | `build/bsc/synth/bsc.v` and the cell count by unit |
 | `make place`, `make cts`, `make route`, `make final` | the stages, each saved in `build/bsc/<stage>/` |
 | `make groute` | global route alone after the tree, to judge a floorplan or tree change |
-| `make signoff` | the whole flow to GDS and the ECO on it, the sign-off command on both (`SIGNOFF_FLAGS=--release` for the release bars), and the project's own scripts; `make signoff-base` stops after release 1.0 |
+| `make signoff` | the whole flow to GDS, the ECO on it and the speed grade's layout, the sign-off command on all three (`SIGNOFF_FLAGS=--release` for the release bars, `SIGNOFF_JOBS` for its jobs), and the project's own scripts; `make signoff-base` stops after release 1.0 |
 | `make drc-seeds`, `make drc-windows` | the sign-off DRC with seeds 1 to 4 (one target a draw, so `make -j` runs them side by side), and the windows that the draws covered together |
 | `make worst-paths` | worst paths by unit and port group at SS and FF with a sign-off run's parasitics |
 | `make ir` | the flow's static IR drop of the final layout, fed at the M7 pins and on the sign-off run's power when it is there, in `build/bsc/ir/` |
@@ -153,6 +195,11 @@ content of one of its inputs changes (hash stamps in `build/stamps/`), not its d
 | `make eco-frozen`, `make eco-frozen-bad`, `make eco-picture` | the frozen table of the ECO configuration, its bad input, the ECO pictures in `doc/` |
 | `make eco-worst-paths`, `make eco-integration-figures` | the port groups and the integration figures of the ECO layout |
 | `make eco-drc-seeds`, `make eco-drc-windows`, `make eco-drc-windows-bad` | sign-off's DRC draws on the ECO layout (default and seeds 1 to 12), the windows of its changed area that they reached, and the four bad inputs of that count |
+| `make g983-src`, `make g983-<target>` | the speed grade: release 1.1's source with `g983/g983.patch` in `build/g983/src`, and any target of the flow above on it in `build/g983/` (`g983-place`, `g983-final`) |
+| `make g983-signoff`, `make g983-checks` | the sign-off command on `signoff/bsc_983.toml`, and the project's own scripts on the grade's layout, its unit proofs, the schedule check and the abstract pin comparison |
+| `make g983-units`, `make g983-units-bad`, `make g983-even-distance` | the report link and estimate memory proved equal to release 1.1's at their ports, the registered take that must fail, the schedule check firing on an even write-back distance |
+| `make g983-handoff`, `make g983-views`, `make g983-worst-paths`, `make g983-integration-figures`, `make g983-picture` | the grade's hand-off views, checked, its port groups, integration figures and picture |
+| `make g983-lef-pins`, `make g983-lef-pins-bad` | the grade's abstract pins against release 1.1's, and the moved and renamed pins that must fail |
 | `make ci` | the landing check (the test command) |
 
 `build/` may be a link to a folder under `/var/cache`. The test command is `make ci`, which
@@ -180,7 +227,8 @@ OpenROAD-flow-scripts with the ASAP7 platform, made into seven metals at build t
 | `tb/`, `tests/` | the testbench, its macro model, the cases and the bad inputs of the own checks |
 | `constraints/` | the SDC for the functional and shift modes |
 | `flow/` | floorplan, pins, grid, scan, clock tree, routing hooks and the own checks |
-| `signoff/` | the sign-off configurations of release 1.0 and of the ECO, and the locked limits |
+| `signoff/` | the sign-off configurations of release 1.0, the ECO and the speed grade, and the locked limits |
+| `g983/` | the speed grade's RTL patch, its design description, the even-distance patch and its check |
 | `eco/` | the ECO patch of release 1.1 (RTL, bench, model and cases), its design description and the script that writes the patch |
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/` | everything that names a particular tool |
