@@ -359,8 +359,10 @@ drc-windows:
 # CONTINUOUS INTEGRATION
 # The function groups of sign-off come first, then the flow through placement and the placed
 # design's checks, then the ECO's design and bench on its changed copy, and last the speed grade's
-# function groups, its flow through placement with the same checks, and its equivalence.
-CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
+# function groups, its flow through placement with the same checks, and its equivalence. Release
+# 1.0's mutants (5 min) are left to make signoff, since its RTL and bench are locked; the grade's
+# run here.
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage
 CI_G983_CHECKS    ?= lock,design,bench,mutants
 
 ci:
