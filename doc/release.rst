@@ -1,6 +1,98 @@
 Uzhhorod-BSC releases
 =====================
 
+Release 1.2
+-----------
+
+Release 1.2 hands off two grades of the same block: release 1.1 at 860.16 MHz, unchanged, and
+the speed grade at 983.04 MHz (32 x 30.72 MHz), a second implementation of release 1.1's
+function on a layout of its own in the same die and with the same pins, registers and cycle
+rules, so that it drops into the modem's floorplan in place of release 1.1 (Uzhhorod-BSC plan,
+section "Speed grade 983.04 MHz").
+
+The grade's RTL is release 1.1's with ``g983/g983.patch``, applied after ``eco/eco1.patch`` to a
+copy under ``build/g983/src``: the butterfly products and the detector's squares, sum and
+threshold product take one more stage each, the transform writes back two cycles later so that
+its read-to-write distance stays odd, and ``rpt_ready`` reaches only flop selects. A measurement
+takes 26,962 cycles against 26,934. ``rtl/``, ``tb/``, ``model/``, ``tests/cases/`` and
+``eco/eco1.patch`` are unchanged, and releases 1.0 and 1.1 build as before. ``make signoff``
+builds and signs off all three designs: 1.0 with ``signoff/bsc.toml``, 1.1 with
+``signoff/bsc_eco1.toml`` and the grade with ``signoff/bsc_983.toml``.
+
+Release 1.2 was built in a fresh clone with an empty build folder and signed off from commit
+d083974 (run r21): ``make signoff SIGNOFF_FLAGS=--release`` gave SIGNOFF PASS with the release
+bars for ``bsc``, ``bsc_eco1`` and ``bsc_983``, and the project's own scripts passed on all three
+layouts. Release 1.0's final DEF came out equal to that of runs r10 to r18 (sha256
+6007f70020725177...), and release 1.1's to that of runs r16 to r18 (sha256 28451dbe54f28a57...).
+The release is the commit that adds these notes and the run record r21.
+
+Contents of 1.2
+~~~~~~~~~~~~~~~
+
+``make eco-handoff`` and ``make g983-handoff`` write the views of release 1.1 and of the grade
+(GDS, DEF, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, pin order,
+the seven-metal script and the IR report) into ``build/eco1/handoff/`` and
+``build/g983/bsc/handoff/``, each from its own sign-off run, and ``make eco-views`` and ``make
+g983-views`` compare their timing views with flat timing. The grade's SDC carries its period of
+1,017.25 ps and its IR report the 1.72 mW per SRAM. ``make g983-lef-pins`` shows that the two
+abstracts have equal pins.
+
+Figures of the speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the release run r21, on the grade's layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - verdict
+     - SIGNOFF PASS with the release bars, 29 checks passed, 5 not applicable
+   * - clocks
+     - ``core_clk`` 1,017.25 ps, ``ctrl_clk`` 2,034.50 ps
+   * - setup slack, worst (func, SS)
+     - +43.8 ps, ``beam_ready`` into ``u_sched.link_late``
+   * - hold slack, worst (func, FF)
+     - +3.6 ps, ``ctrl_wdata[3]`` into ``u_ctrl_axi``
+   * - port groups, setup at SS
+     - ``s_*`` inputs +107.9 ps, ``rpt_ready`` +129.4 ps, ``beam_ready`` +43.8 ps, ``ctrl_*`` inputs +604.8 ps (run r20)
+   * - measurement cycles
+     - 26,962 (x 2 engines = 53,924, limit 64,000)
+   * - cells at synthesis, routed
+     - 51,289 and 22 macros, 60,503 with tree, repair, taps and fill
+   * - SLVT share
+     - 4.4%
+   * - scan chains
+     - 7 core chains of 1,645 or 1,646 flops, 266 on ``ctrl_clk``
+   * - static IR drop VDD / VSS
+     - 1.40% / 1.38%, with 1.72 mW per SRAM
+   * - power on the workload, TT
+     - 125.5 mW
+   * - router violations, DRC markers judged
+     - 0, 0 on the default draw of 100 of 496 windows
+   * - mutants
+     - 27 of 30 and 18 of 20, five survivors listed in ``tb/pending``
+   * - wall time, fresh clone
+     - 97 min 22 s for ``make signoff`` of all three designs with the own scripts
+
+Known limits of 1.2
+~~~~~~~~~~~~~~~~~~~
+
+The limits of releases 1.0 and 1.1 below hold for both grades, and these are new for the
+speed grade:
+
+- Sign-off's mutant draw on the grade leaves five survivors, listed in ``tb/pending``: the
+  three of release 1.0 and two in the new threshold product (21 and 92), for which the locked
+  bench has no case (run r20).
+- Global route ends with 14 gcell edges one track over the derated capacity, and detailed
+  routing is clean.
+- After routing, ``ctrl_clk``'s mean insertion at SS is 46.5 ps later than ``core_clk``'s
+  (release 1.0: 3.9 ps earlier). Every path between the clocks passes at every corner.
+- Only sign-off's default DRC draw of 100 windows ran on the grade's layout.
+- The power (125.5 mW on the workload) and the IR drop rest on the SRAM's typical Liberty
+  view and the scaled 1.72 mW, so they are estimates.
+
 Release 1.1
 -----------
 
@@ -218,6 +310,12 @@ Known limits
 
 Rebuilding
 ~~~~~~~~~~
+
+Release 1.2, from a clone of its commit with ``build/`` a link to an empty folder::
+
+    make signoff SIGNOFF_FLAGS=--release   # releases 1.0 and 1.1 and the speed grade, own scripts
+    make eco-handoff eco-views             # release 1.1's views, checked
+    make g983-handoff g983-views           # the speed grade's views, checked
 
 Release 1.1, from a clone of its commit with ``build/`` a link to an empty folder::
 

@@ -84,6 +84,15 @@ grade 983.04 MHz"). The sign-off configuration is `signoff/bsc_983.toml` with th
 
 ## Status
 
+Release 1.2 hands off both grades. In a fresh clone of commit d083974 with an empty build
+folder, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS with the release bars for
+release 1.0 (`signoff/bsc.toml`, 29 checks), release 1.1 (`signoff/bsc_eco1.toml`, 30 checks)
+and the speed grade (`signoff/bsc_983.toml`, 29 checks), and the project's own scripts passed
+on all three layouts (run r21). The final DEFs of releases 1.0 and 1.1 came out as before
+(sha256 6007f70020725177... and 28451dbe54f28a57...), and the grade's as in run r20. The hand-off
+views of release 1.1 and of the grade were built and checked in that clone. The release notes
+are in `doc/release.rst`; the trial that chose the grade's RTL changes is run r19.
+
 Release 1.1 is signed off: in a fresh clone with an empty build folder, `make signoff
 SIGNOFF_FLAGS=--release` gave SIGNOFF PASS with the release bars for release 1.0
 (`signoff/bsc.toml`) and for the ECO (`signoff/bsc_eco1.toml`), and the project's own
@@ -203,13 +212,17 @@ content of one of its inputs changes (hash stamps in `build/stamps/`), not its d
 | `make ci` | the landing check (the test command) |
 
 `build/` may be a link to a folder under `/var/cache`. The test command is `make ci`, which
-`.ci/run` calls. It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the flow through placement, the placed-design and floorplan checks, equivalence of
-the placed netlist with the RTL, the scan shift and after-reset simulations, and the early
-sign-off run on the placed DEF, then the design and bench checks of the ECO configuration on
-the patched copy. Every CI run starts in an emptied build folder
-(`/var/cache/bsc-ci`). From a fresh clone of commit 209e22d with an empty `HOME` it took 9 min 31 s
-on 8 threads, with other jobs on the machine (run r14).
+`.ci/run` calls. It runs the sign-off command's lock, design, bench and coverage checks, the
+flow through placement, the placed-design and floorplan checks, equivalence of the placed
+netlist with the RTL, the scan shift and after-reset simulations, and the early sign-off run
+on the placed DEF, then the design and bench checks of the ECO configuration on the patched
+copy, and last the speed grade's lock, design, bench and mutant checks, its flow through
+placement with the same placed and floorplan checks, its early sign-off run, equivalence of its
+placed netlist and its unit proofs. Release 1.0's mutants and the grade's even-distance check
+run in `make signoff` only. Every CI run starts in an emptied build folder
+(`/var/cache/bsc-ci`). From a fresh clone with an empty `HOME` on 8 threads it took 24 min
+14 s with release 1.0's mutants in, on a quiet machine, and 23 min 21 s without them with a
+sign-off run beside it; by its parts it takes about 19.5 min alone (run r21).
 
 The project needs the machine's `signoff` command, which is its sign-off; only SIGNOFF PASS
 is signed off. The synthesis, layout, simulation and equivalence tools, their versions and
