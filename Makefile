@@ -939,3 +939,37 @@ g983-lef-pins: g983-final eco
 
 g983-lef-pins-bad:
 	sh tests/lef_pins_bad/run.sh $(PYTHON) $(LEF_PINS_DIR)/release_1.1.lef $(LEF_PINS_DIR)/bad
+
+# LOW-POWER IMPLEMENTATION
+# Release 1.1's function with clock gates, on a layout of its own at the default period (release
+# 1.3). The source is the ECO's changed copy with lp/lp.patch on top, and release 1.0's whole flow
+# runs on it in a build folder of its own. The project's own simulator runs of the RTL take the
+# clock gate's model from lp/icg_model.v; sign-off and the netlist runs use the kit's.
+LP_DIR       ?= $(BUILD)/lp
+LP_SRC        = $(LP_DIR)/src
+LP_PATCH     ?= lp/lp.patch
+LP_NAME       = $(notdir $(LP_DIR))
+LP_RTL_FILES  = $(addprefix $(ROOT)/,$(subst build/lp/,$(patsubst $(ROOT)/%,%,$(LP_DIR))/,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ROOT)/lp/lp.design.json'))['files']))")))
+LP_FINAL      = $(LP_DIR)/bsc/final
+LP_PLACE      = $(LP_DIR)/bsc/place
+
+.PHONY: lp-src
+
+lp-src: $(LP_SRC)/.done
+
+$(STAMP_DIR)/$(LP_NAME)-src: $(ECO_SRC)/.done $(LP_PATCH) FORCE
+	+$(call write_stamp,lp $(LP_PATCH),,$(LP_SRC)/.done)
+
+$(LP_SRC)/.done: $(STAMP_DIR)/$(LP_NAME)-src
+	rm -rf $(LP_SRC)
+	mkdir -p $(LP_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests $(LP_SRC)/
+	patch -p1 -s -d $(LP_SRC) < $(LP_PATCH)
+	cd $(LP_SRC) && find . -type f ! -name .done | LC_ALL=C sort | xargs sha256sum > .done
+
+# Any target of the flow above on this implementation: make lp-place, lp-final, lp-scan-flush and so on.
+LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_DIR) RTL_FILES="$(LP_RTL_FILES)" \
+  IR_LIMITS=signoff/bsc_lp.limits.toml SIM_CELL_MODELS=$(ROOT)/lp/icg_model.v
+
+lp-%: lp-src platform
+	+$(LP_MAKE) $*
