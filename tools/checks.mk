@@ -33,7 +33,7 @@ POPPY ?= poppy
 
 scan_sim_command = cd $(SCAN_DIR) && $(POPPY) sim -f scan_flush.f --top scan_flush_tb -nospecify --seed 1 --threads 2
 
-xcheck_rtl_command = cd $(ROOT) && $(POPPY) sim $(RTL_FILES) $(MACRO_MODEL) $(XCHECK_BENCH) \
+xcheck_rtl_command = cd $(ROOT) && $(POPPY) sim $(RTL_FILES) $(SIM_CELL_MODELS) $(MACRO_MODEL) $(XCHECK_BENCH) \
   --top bsc_xcheck_tb --seed 1 --threads 2
 
 xcheck_netlist_command = cd $(ROOT) && $(POPPY) sim -f $(XCHECK_DIR)/netlist.f $(XCHECK_BENCH) \
