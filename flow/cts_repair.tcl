@@ -17,6 +17,38 @@ proc driver_input {net} {
   return $net
 }
 
+# A register behind a clock gate counts at the gate's own clock pin, the sink of the tree.
+proc ungated_leaf {net} {
+  set walk $net
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver ""
+    foreach iterm [$walk getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return $net }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [[$driver findITerm CLK] getNet]
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} { return $net }
+    set walk [[$driver findITerm A] getNet]
+    if {$walk eq "NULL"} { return $net }
+  }
+  return $net
+}
+
+# The gate that drives a macro's clock pin, if the macro has one.
+proc macro_gate {clock_pin} {
+  set net [$clock_pin getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 set input_registers [dict create]
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
@@ -38,7 +70,7 @@ foreach macro [$block getInsts] {
   }
   set leaves [dict create]
   foreach register [dict get $input_registers $wrapper] {
-    dict incr leaves [[[$register findITerm CLK] getNet] getName]
+    dict incr leaves [[ungated_leaf [[$register findITerm CLK] getNet]] getName]
   }
   set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
   set leaf_input [driver_input [$block findNet $leaf]]
@@ -59,11 +91,22 @@ foreach macro [$block getInsts] {
   set x [expr {int($pin_x + $share * ($branch_x - $pin_x))}]
   set y [expr {int($pin_y + $share * ($branch_y - $pin_y))}]
 
+  # A macro with a gate of its own keeps it beside its clock pin, and the buffer feeds the gate.
+  set gate [macro_gate $clock_pin]
   set buffer_name "[string map {. _ [ _ ] {}} $wrapper]_clock_buffer"
   set buffer [odb::dbInst_create $block $macro_buffer_master $buffer_name]
   set net [odb::dbNet_create $block "${buffer_name}_out"]
   $net setSigType CLOCK
-  $clock_pin connect $net
+  if {$gate ne ""} {
+    [$gate findITerm CLK] connect $net
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
+    set gate_width [[$gate getMaster] getWidth]
+    $gate setLocation [expr {$pin_x - 2 * $dbu - $gate_width}] [expr {$pin_y - [[$gate getMaster] getHeight] / 2}]
+    $gate setPlacementStatus PLACED
+    $gate setDoNotTouch 1
+  } else {
+    $clock_pin connect $net
+  }
   [$buffer findITerm A] connect $branch
   [$buffer findITerm Y] connect $net
   $buffer setLocation $x $y

@@ -74,10 +74,26 @@ foreach swap $swaps {
 }
 
 # CLOCK GATES
-# A clock gate's test enable follows scan_en, so that gated flops shift too.
+# A register gate's test enable follows scan_en, so that gated flops shift too. A gate that
+# clocks a macro keeps its test enable tied low, since the macros are on no chain.
 set gates 0
+set macro_gates 0
+set clock_gates {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[string match ICG* [[$inst getMaster] getName]]} { lappend clock_gates $inst }
+}
+foreach inst $clock_gates {
+  set clocks_macro 0
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated ne "NULL"} {
+    foreach load [$gated getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} { set clocks_macro 1 }
+    }
+  }
+  if {$clocks_macro} {
+    incr macro_gates
+    continue
+  }
   set enable [$inst findITerm SE]
   set old [$enable getNet]
   if {$old ne "NULL" && [$old getName] eq [$scan_en getName]} continue
@@ -87,4 +103,4 @@ foreach inst [$block getInsts] {
   incr gates
 }
 
-puts "scan_swap: [llength $swaps] flops swapped, [llength $kept] synchronizer flops kept, $gates clock gates on scan_en"
+puts "scan_swap: [llength $swaps] flops swapped, [llength $kept] synchronizer flops kept, $gates clock gates on scan_en, $macro_gates macro gates left off it"
