@@ -358,12 +358,14 @@ drc-windows:
 
 # CONTINUOUS INTEGRATION
 # The function groups of sign-off come first, then the flow through placement and the placed
-# design's checks, then the ECO's design and bench on its changed copy, and last the speed grade's
-# function groups, its flow through placement with the same checks, and its equivalence. Release
-# 1.0's mutants (5 min) are left to make signoff, since its RTL and bench are locked; the grade's
-# run here.
+# design's checks, then the ECO's design and bench on its changed copy, the speed grade's design
+# and bench, and last the low-power implementation's function groups with its mutants, its flow
+# through placement with the same checks, its equivalence and its unit proofs. Release 1.0's
+# mutants and the released speed grade's mutants, flow and unit proofs are left to make signoff,
+# since their RTL and benches no longer change.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage
-CI_G983_CHECKS    ?= lock,design,bench,mutants
+CI_G983_CHECKS    ?= lock,design,bench
+CI_LP_CHECKS      ?= lock,design,bench,mutants
 
 ci:
 	$(PYTHON) model/check_model.py
@@ -379,11 +381,13 @@ ci:
 	signoff run signoff/bsc_eco1.toml --only design,bench --out $(BUILD)/signoff_ci_eco1 -j $(THREADS)
 	$(MAKE) --no-print-directory g983-src
 	signoff run signoff/bsc_983.toml --only $(CI_G983_CHECKS) --out $(BUILD)/signoff_ci_983 -j $(THREADS)
-	$(MAKE) --no-print-directory g983-place g983-check-placed
-	$(PYTHON) flow/check_floorplan.py --def $(G983_PLACE)/bsc.def --chains $(G983_PLACE)/scan_chains.txt
-	signoff run signoff/bsc_983.toml --early $(G983_PLACE)/bsc.def --out $(BUILD)/signoff_ci_983_early -j $(THREADS)
-	$(MAKE) --no-print-directory g983-equiv
-	$(MAKE) --no-print-directory g983-units g983-units-bad
+	$(MAKE) --no-print-directory lp-src
+	signoff run signoff/bsc_lp.toml --only $(CI_LP_CHECKS) --out $(BUILD)/signoff_ci_lp -j $(THREADS)
+	$(MAKE) --no-print-directory lp-place lp-check-placed
+	$(PYTHON) flow/check_floorplan.py --def $(LP_PLACE)/bsc.def --chains $(LP_PLACE)/scan_chains.txt
+	signoff run signoff/bsc_lp.toml --early $(LP_PLACE)/bsc.def --out $(BUILD)/signoff_ci_lp_early -j $(THREADS)
+	$(MAKE) --no-print-directory lp-equiv
+	$(MAKE) --no-print-directory lp-units lp-units-bad
 
 # SIGN-OFF
 # The whole flow to GDS, the sign-off command on it, then the project's own scripts on the
@@ -401,6 +405,7 @@ SIGNOFF_JOBS  ?= $(THREADS)
 signoff: signoff-base
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory g983-signoff
+	$(MAKE) --no-print-directory lp-signoff
 
 signoff-base: final
 	signoff run signoff/bsc.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
@@ -898,6 +903,7 @@ g983-signoff: g983-final
 
 g983-checks: g983-final
 	$(MAKE) --no-print-directory g983-units g983-units-bad g983-even-distance
+	+$(G983_MAKE) check-placed
 	+$(G983_MAKE) scan-flush SCAN_NETLIST=$(G983_FINAL)/bsc.v
 	+$(G983_MAKE) xcheck xcheck-netlist XCHECK_NETLIST=$(G983_FINAL)/bsc.v
 	+$(G983_MAKE) equiv EQUIV_NETLIST=$(G983_FINAL)/bsc.v
@@ -973,3 +979,82 @@ LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_DIR) RTL_FILES="$(LP_RTL_FILES
 
 lp-%: lp-src platform
 	+$(LP_MAKE) $*
+
+# LOW-POWER SIGN-OFF
+# The sign-off command on this implementation's configuration, then the project's own scripts on
+# its final netlist and layout: scan flush with the register gates opened by scan_en, four-state
+# check, equivalence with its RTL, grid, layers, SLVT share, the floorplan and scan check, the
+# abstract's pins against release 1.1's, the power split and the gate list.
+LP_SIGNOFF_OUT ?= $(BUILD)/signoff/bsc_lp
+LP_LOGIC_MW    ?= 15.0
+
+.PHONY: lp-signoff lp-checks lp-handoff lp-views lp-worst-paths lp-integration-figures lp-picture \
+        lp-lef-pins lp-lef-pins-bad lp-power-split lp-power-split-bad lp-gate-list lp-gate-list-bad \
+        power-split-1.1
+
+lp-signoff: lp-final
+	signoff run signoff/bsc_lp.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(LP_SIGNOFF_OUT)
+	$(MAKE) --no-print-directory lp-checks
+
+lp-checks: lp-final
+	+$(LP_MAKE) scan-flush SCAN_NETLIST=$(LP_FINAL)/bsc.v
+	+$(LP_MAKE) xcheck xcheck-netlist XCHECK_NETLIST=$(LP_FINAL)/bsc.v
+	+$(LP_MAKE) equiv EQUIV_NETLIST=$(LP_FINAL)/bsc.v
+	+$(LP_MAKE) checks
+	$(PYTHON) flow/check_floorplan.py --def $(LP_FINAL)/bsc.def --chains $(LP_PLACE)/scan_chains.txt
+	$(MAKE) --no-print-directory lp-lef-pins lp-lef-pins-bad
+	$(MAKE) --no-print-directory lp-power-split lp-power-split-bad lp-gate-list lp-gate-list-bad
+
+# The logic part of the power (everything but the SRAMs) must stay within LP_LOGIC_MW, the
+# part that does not rest on the SRAM model.
+lp-power-split:
+	$(PYTHON) flow/power_split.py --run $(LP_SIGNOFF_OUT) --def $(LP_FINAL)/bsc.def --limits signoff/bsc_lp.limits.toml \
+	  --label "low-power implementation" --units --logic-max $(LP_LOGIC_MW) --out $(LP_DIR)/power_split.txt
+
+lp-power-split-bad:
+	sh tests/power_split_bad/run.sh $(PYTHON) $(LP_SIGNOFF_OUT) $(LP_FINAL)/bsc.def signoff/bsc_lp.limits.toml \
+	  $(LP_DIR)/power_split_bad
+
+# Release 1.1's split, the baseline, from its sign-off run.
+power-split-1.1:
+	$(PYTHON) flow/power_split.py --run $(ECO_SIGNOFF_OUT) --def $(ECO_FINAL)/bsc.def --limits signoff/bsc.limits.toml \
+	  --label "release 1.1" --units --out $(ECO_DIR)/power_split.txt
+
+lp-gate-list:
+	$(PYTHON) flow/gate_list.py --def $(LP_FINAL)/bsc.def --activity $(LP_SIGNOFF_OUT)/activity/activity.tcl \
+	  --out $(LP_DIR)/gate_list.txt
+
+lp-gate-list-bad:
+	sh tests/gate_list_bad/run.sh $(PYTHON) $(LP_SIGNOFF_OUT)/activity/activity.tcl $(LP_FINAL)/bsc.def \
+	  $(LP_DIR)/gate_list_bad
+
+# Hand-off views, worst paths and integration figures, by the scripts that measured release 1.0's.
+lp-handoff: lp-final
+	+$(LP_MAKE) handoff-views SIGNOFF_OUT=$(LP_SIGNOFF_OUT) HANDOFF_CONFIG=signoff/bsc_lp.toml
+
+lp-views:
+	+$(LP_MAKE) check-views check-views-bad SIGNOFF_OUT=$(LP_SIGNOFF_OUT)
+
+lp-worst-paths:
+	+$(LP_MAKE) worst-paths WORST_SIGNOFF=$(LP_SIGNOFF_OUT)
+
+lp-integration-figures:
+	+$(LP_MAKE) integration-figures LAYOUT_NAME="the low-power layout in $(patsubst $(ROOT)/%,%,$(LP_FINAL))"
+
+lp-picture: lp-final
+	convert $(LP_FINAL)/bsc.png -resize 640x -strip $(ROOT)/doc/bsc_lp_layout.png
+
+# The abstract's pins against release 1.1's, as for the speed grade.
+LP_LEF_PINS_DIR = $(LP_DIR)/lef_pins
+
+lp-lef-pins: lp-final eco
+	mkdir -p $(LP_LEF_PINS_DIR)
+	for layout in $(ECO_FINAL):release_1.1 $(LP_FINAL):low_power; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) DEF=$${layout%%:*}/bsc.def LEF=$(LP_LEF_PINS_DIR)/$${layout##*:}.lef \
+	    $(layout_session) flow/write_abstract.tcl > $(LP_LEF_PINS_DIR)/$${layout##*:}.log 2>&1 \
+	    || { tail -20 $(LP_LEF_PINS_DIR)/$${layout##*:}.log; exit 1; }; \
+	done
+	$(PYTHON) flow/compare_lef_pins.py --reference $(LP_LEF_PINS_DIR)/release_1.1.lef --candidate $(LP_LEF_PINS_DIR)/low_power.lef
+
+lp-lef-pins-bad:
+	sh tests/lef_pins_bad/run.sh $(PYTHON) $(LP_LEF_PINS_DIR)/release_1.1.lef $(LP_LEF_PINS_DIR)/bad
