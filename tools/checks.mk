@@ -38,3 +38,9 @@ xcheck_rtl_command = cd $(ROOT) && $(POPPY) sim $(RTL_FILES) $(SIM_CELL_MODELS) 
 
 xcheck_netlist_command = cd $(ROOT) && $(POPPY) sim -f $(XCHECK_DIR)/netlist.f $(XCHECK_BENCH) \
   --top bsc_xcheck_tb -nospecify --seed 1 --threads 2
+
+# One bench run of the low-power RTL or a changed copy of it, with the clock gate's model:
+# $(call lp_bench_command,RTL_FOLDER,TEST). The bench, macro model and cases are the copy's own.
+lp_bench_command = cd $(ROOT) && $(POPPY) sim $(addprefix $(1)/,$(notdir $(LP_RTL_FILES))) $(ROOT)/lp/icg_model.v \
+  $(LP_SRC)/tb/models/fakeram_256x64.sv $(LP_SRC)/tb/bsc_tb.sv --top bsc_tb --seed 1 --threads 2 \
+  +test=$(2) +cases=$(LP_SRC)/tests/cases +period_ns=1.16257
