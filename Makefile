@@ -990,7 +990,7 @@ LP_LOGIC_MW    ?= 15.0
 
 .PHONY: lp-signoff lp-checks lp-handoff lp-views lp-worst-paths lp-integration-figures lp-picture \
         lp-lef-pins lp-lef-pins-bad lp-power-split lp-power-split-bad lp-gate-list lp-gate-list-bad \
-        power-split-1.1
+        power-split-1.1 lp-clock-insertion lp-clock-insertion-bad lp-macro-clock-bad
 
 lp-signoff: lp-final
 	signoff run signoff/bsc_lp.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(LP_SIGNOFF_OUT)
@@ -1004,6 +1004,7 @@ lp-checks: lp-final
 	$(PYTHON) flow/check_floorplan.py --def $(LP_FINAL)/bsc.def --chains $(LP_PLACE)/scan_chains.txt
 	$(MAKE) --no-print-directory lp-lef-pins lp-lef-pins-bad
 	$(MAKE) --no-print-directory lp-power-split lp-power-split-bad lp-gate-list lp-gate-list-bad
+	$(MAKE) --no-print-directory lp-clock-insertion lp-clock-insertion-bad lp-macro-clock-bad
 
 # The logic part of the power (everything but the SRAMs) must stay within LP_LOGIC_MW, the
 # part that does not rest on the SRAM model.
@@ -1029,6 +1030,34 @@ lp-gate-list-bad:
 	  $(LP_DIR)/gate_list_bad
 
 # Hand-off views, worst paths and integration figures, by the scripts that measured release 1.0's.
+# The wrapper's macro clock check must stop the workload run of a copy whose macro gates are tied
+# open, which every port and the bench alone cannot see.
+LP_MACRO_BAD = $(LP_DIR)/macro_clock_bad
+
+lp-macro-clock-bad: lp-src
+	rm -rf $(LP_MACRO_BAD)
+	mkdir -p $(LP_MACRO_BAD)
+	cp -r $(LP_SRC)/rtl $(LP_MACRO_BAD)/
+	sed -i "s/u_macro_gate (.clk(clk), .en(req_q), /u_macro_gate (.clk(clk), .en(1'b1),  /" $(LP_MACRO_BAD)/rtl/bsc_sram_256x64.sv
+	grep -q "u_macro_gate (.clk(clk), .en(1'b1)" $(LP_MACRO_BAD)/rtl/bsc_sram_256x64.sv
+	if $(call lp_bench_command,$(LP_MACRO_BAD)/rtl,workload) > $(LP_MACRO_BAD)/sim.log 2>&1; then \
+	  echo "lp-macro-clock-bad: the workload passed with the macro gates tied open"; exit 1; fi
+	grep -m 1 "macro clock rose in a cycle with ce_in 0" $(LP_MACRO_BAD)/sim.log
+
+# Insertion of every clock sink by clock, kind and gate level at SS and FF; the two clocks' flops
+# must lie within 15 ps of each other at SS, and a limit of 1 ps must fail.
+LP_INSERTION = PLATFORM_DIR=$(LP_DIR)/platform/asap7_m7 DEF=$(LP_FINAL)/bsc.def SPEF=$(LP_FINAL)/bsc.spef \
+  SDC=$(ROOT)/constraints/bsc_flow.sdc openroad -threads $(THREADS) -exit flow/clock_insertion.tcl
+
+lp-clock-insertion: lp-final
+	$(LP_INSERTION) > $(LP_DIR)/clock_insertion.log 2>&1 || { grep "^insertion" $(LP_DIR)/clock_insertion.log; exit 1; }
+	sed -n '/clock sinks/,$$p' $(LP_DIR)/clock_insertion.log | tee $(LP_DIR)/clock_insertion.txt
+
+lp-clock-insertion-bad: lp-final
+	if INSERTION_LIMIT=1 $(LP_INSERTION) > $(LP_DIR)/clock_insertion_bad.log 2>&1; then \
+	  echo "lp-clock-insertion-bad: a limit of 1 ps passed"; exit 1; fi
+	grep "^insertion: FAIL" $(LP_DIR)/clock_insertion_bad.log
+
 lp-handoff: lp-final
 	+$(LP_MAKE) handoff-views SIGNOFF_OUT=$(LP_SIGNOFF_OUT) HANDOFF_CONFIG=signoff/bsc_lp.toml
 
