@@ -11,6 +11,7 @@ MACRO = "fakeram_256x64"
 FLOP = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
 GATE = re.compile(r"^ICG")
 TREE = re.compile(r"^(BUF|HB|INV|CKINV)")
+FILL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 
 
 def fail(message):
@@ -135,7 +136,8 @@ def main():
             else:
                 key = "other logic"
             parts[key] += total
-            counts[key] += 1
+            if not FILL.match(cell):
+                counts[key] += 1
             if key in ("flops", "clock gates"):
                 by_unit[unit_of(inst)][key] += total
                 by_unit[unit_of(inst)][key + " n"] += 1

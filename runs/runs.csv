@@ -20,3 +20,4 @@ r18,2026-12-23,850cb97,release,74.2,0,5.1,,0,,56467,release 1.1 hand-off: ctrl_i
 r19,2026-12-24,e159c81,placement,16.0,0,,,,,54186,speed grade trial: release 1.1's RTL placed at 1017.25 ps; no failing endpoint; 93 under 60 ps led by the butterflies (16.0) the detector (16.9) and rpt_ready (36.6); the grade's patch placed at +31.6 ps
 r20,2026-12-24,7f24d59,signoff,43.8,0,3.6,14,0,,60503,speed grade: SIGNOFF PASS of bsc_983 with 28 checks; IR 1.40% with 1.72 mW per SRAM; 125.5 mW; mutants 27/30 18/20; own checks and abstract pins against 1.1 pass
 r21,2026-12-24,d083974,release,43.8,0,3.6,14,0,,60503,release 1.2 from a fresh clone: SIGNOFF PASS with the release bars for bsc (29) bsc_eco1 (30) and bsc_983 (29); 1.0 and 1.1 DEFs unchanged; grade DEF as r20; own scripts and both hand-offs checked; CI 23 min 21 s
+r22,2026-12-24,7ac5a1f,power,,,,,,,,release 1.1's power split from its own layout: logic 20.43 mW (flops 11.97 tree 4.96 other 3.50) SRAM Liberty 54.40 mW (clock pin 50.89) stated 33.00 total 107.82 mW
