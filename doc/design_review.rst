@@ -161,6 +161,37 @@ and worst paths were checked against the faster clock.
      - The plan gives both figures and the time left inside the block for every group. Plan, "Speed grade 983.04 MHz", "Port budgets".
      - the grade's port groups at SS and FF (run r20)
 
+Low-power implementation (release 1.3)
+--------------------------------------
+
+The plan's section "Low-power implementation (release 1.3)" was checked through resets, scan,
+SRAM reads, crossings and the power figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - ``used`` and ``rpt_data`` change only on a take or a new report, so the gating rule would give them a gate whose enable holds ``rpt_ready``. At the gate that input must arrive before a clock that leads the flops by the gate and its buffers, and making the enable a cycle earlier means registering the take, which drops a report built in the cycle after the fourth take (finding 13). The locked bench never raises ``rpt_ready`` while a report is built.
+     - high
+     - A group whose enable depends on a port input in the same cycle keeps its mux, and the report builder stays among the proved units. Plan, "Low-power implementation (release 1.3)", "Gating rule".
+     - ``make lp-units``: ``bsc_report`` proved sequentially equivalent to release 1.1's at its ports; ``make lp-units-bad``: a report builder with ``used`` gated on the take must fail (run r23)
+   * - A proof that treats the macro as a black box needs the same inputs in both designs. In 1.1 its clock pin is ``core_clk``, in 1.3 the gated clock, which differs in every cycle with ``ce_in`` low, so the three units that hold the macros would fall to bench comparison only.
+     - medium
+     - ``bsc_sram_256x64`` is proved alone, 1.3 against 1.1, with a macro model that acts only on an edge with ``ce_in`` high, and the unit proofs take the wrapper as a black box.
+     - ``make lp-units`` (wrapper proof, then the unit proofs); a wrapper whose macro gate does not take ``ce_in`` must fail it (run r23)
+   * - A macro gate tied open lets every edge through, but ``ce_in`` still blocks every access, so every port matches 1.1 and the bench, the comparison and the proof pass. The same holds for a missing ``| rst`` on a group whose reset value is rewritten before a port sees it.
+     - medium
+     - The wrapper asserts in simulation that its macro clock rises exactly in the cycles with ``ce_in`` high, and the gate list compares each gate's clock toggle rate on the workload with its enable duty.
+     - the bench's 12 runs with the check in the RTL, ``make lp-macro-clock-bad`` (the check stops the workload with the macro gates tied open), ``make lp-gate-list`` and ``lp-gate-list-bad`` (a gate forced open fails), and sign-off's gatesim from three random starts for the resets (run r23)
+   * - Gating only the macros gives 54.4 - 43.1 + 33.0 + 20.4 = 64.7 mW, so a total goal of 80.0 mW passed without one register gate, and most of the cut rests on the fakeram's clock-pin term. The baseline was taken from release 1.0's layout though named release 1.1's.
+     - medium
+     - The total goal is 65.0 mW and is marked as resting on the SRAM model. The logic part, at most 15.0 mW, is the target of the register gates, measured by the project's script. The baseline comes from release 1.1's layout.
+     - the power split of release 1.1 (run r22) and of release 1.3 (run r23), ``make lp-power-split`` with its 15.0 mW check
+
 Covering runs
 -------------
 

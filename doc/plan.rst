@@ -65,8 +65,8 @@ Data flow
      - descriptor queue and measurement state machine
      -
    * - wrappers
-     - ``bsc_sram_256x64``, ``bsc_clock_gate``, ``bsc_sync``, ``bsc_reset_sync``
-     - macro, clock gate, synchronizers
+     - ``bsc_sram_256x64``, ``bsc_sync``, ``bsc_reset_sync``, and ``bsc_clock_gate`` in release 1.3 only
+     - macro, synchronizers, clock gate (releases 1.0 to 1.2 have none)
      -
 
 Ingest
@@ -647,3 +647,193 @@ rows, the same macro rows and bands, the same pin script and order, the same tre
 the same straps. Run r19 found no path, congestion or picture that gave a reason to move a
 macro, a band or the clock root. Total power rises about in proportion to the clock, so
 the IR drop is judged again with 1.72 mW per SRAM against the same 3% per rail.
+
+
+Low-power implementation (release 1.3)
+--------------------------------------
+
+Release 1.3 is release 1.1's function at 860.16 MHz with clock gates, on a layout of its own
+with release 1.1's die and pins. Releases 1.0 to 1.2 have no clock gate: every register with an
+enable recirculates through a mux, and every flop and every SRAM takes every edge. Releases 1.0,
+1.1 and 1.2 keep building unchanged. The sign-off configuration is ``signoff/bsc_lp.toml`` with
+the locked ``signoff/bsc_lp.limits.toml``: release 1.1's clocks, ports, corners, modes and
+limits, and ``power_mw`` at most 65.0 mW on the workload at TT.
+
+Power split
+~~~~~~~~~~~
+
+``flow/power_split.py`` splits sign-off's instance powers into flops, clock gates, clock tree,
+other logic, the SRAMs' Liberty power (clock pin, leakage, other pins) and the stated 1.5 mW
+per SRAM. Release 1.1's own layout gives the baseline (run r22):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - release 1.1, mW
+   * - flops (10,663)
+     - 11.97
+   * - clock tree (430 cells)
+     - 4.96
+   * - other logic
+     - 3.50
+   * - logic, all but the SRAMs
+     - 20.43
+   * - SRAMs, Liberty (clock pin 50.89, leakage 2.84, other 0.67)
+     - 54.40
+   * - SRAMs, stated
+     - 33.00
+   * - total
+     - 107.82
+
+The fakeram model charges its clock-pin energy on every edge whatever ``ce_in`` is, and its
+chip enables are high 17.1% of the time in the estimate banks, 31.3% in the twiddle banks and
+0.1% in the tracker. Gating each macro's clock with its chip enable removes about 43 mW of
+modelled power. A compiled SRAM draws less with ``ce_in`` low, so that part is an estimate of
+the model, and we quote it apart from the logic part.
+
+Targets
+~~~~~~~
+
+- Total power at most 65.0 mW, the locked goal. It rests mostly on the SRAM model: the macro
+  gates alone give about 54.4 - 43.1 + 33.0 + 20.4 = 64.7 mW.
+- Logic power, everything but the 22 macros, at most 15.0 mW against 20.43 mW. This part does
+  not depend on the SRAM model, and the register gates must earn it. ``make lp-power-split``
+  checks it on the sign-off run.
+- SLVT at most 28%, nothing above M7, the grid shares, IR drop at most 3% per rail with 1.5 mW
+  per SRAM and ``measurement_cycles x engines`` at most 64,000, as in release 1.1.
+
+Gating rule
+~~~~~~~~~~~
+
+``lp/lp.patch`` is applied after ``eco/eco1.patch`` and touches only files under ``rtl/``. It
+adds ``bsc_clock_gate``, the kit's integrated clock gate (``ICGx2``, latch open while the clock is
+low) with its test enable tied low.
+
+- A register group gets a gate when it has one enable, at least 8 flops and an enable that is
+  high clearly less than half of the workload.
+- A register with a synchronous reset takes ``enable | rst`` as its gate enable, so that a reset
+  of 16 cycles reaches every gated flop.
+- A group whose enable depends on a port input in the same cycle (``rpt_ready``, ``beam_ready``,
+  ``s_valid``, the AXI valids and readies) keeps its mux. Making that enable earlier means
+  registering the take, which drops a report that fits (finding 13). Every enable below comes
+  from registers.
+- The tracker's decision stays one cycle and its update within 8 cycles. The reset
+  synchronizers and the scan ports are not gated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gate
+     - flops
+     - enable
+     - duty on the workload (run r23)
+   * - ``bsc_sram_256x64`` (22)
+     - input
+     - 72 (address, write data)
+     - ``req``
+     - 17.1% (estimate), 31.3% (twiddle), 0.1% (tracker)
+   * - ``bsc_sram_256x64`` (22)
+     - output
+     - 64 (read data)
+     - ``rd_pending``
+     - 8.6%, 31.2%, 0.03%
+   * - ``bsc_sram_256x64`` (22)
+     - macro
+     - the macro's clock pin
+     - ``req_q``, which also drives ``ce_in``
+     - as the input gate
+   * - ``bsc_est_mem``
+     - window address
+     - 12
+     - ``win_req``
+     - under 0.1%
+   * - ``bsc_twiddle``
+     - window data
+     - 64
+     - ``win_pipe[2]``
+     - 0.2%
+   * - ``bsc_report``
+     - result
+     - 121
+     - ``upd_start``
+     - under 0.1%
+   * - ``bsc_report``
+     - FIFO word (16)
+     - 65 each
+     - ``writing`` and ``wr_ptr`` at that word
+     - under 0.1%
+   * - ``bsc_regs``
+     - access
+     - 79
+     - idle and ``ctl_req``
+     - 0.2%
+   * - ``bsc_regs``
+     - TRP configuration
+     - 672
+     - ``rst`` or a write to a TRP configuration
+     - under 0.1%
+   * - ``bsc_regs``
+     - settings
+     - 163
+     - ``rst`` or a write to another register
+     - under 0.1%
+   * - ``bsc_tracker``
+     - update, access
+     - 71, 75
+     - ``upd_start``, ``win_req``
+     - under 0.1%
+   * - ``bsc_tracker``
+     - best-beam entry (16)
+     - 39 each
+     - ``rst`` or the commit of that TRP
+     - under 0.1%
+
+That makes 84 register gates over 5,913 flops and 22 macro gates. The wrapper's address and
+write-data registers had no enable in release 1.1; they now load only with a request, which
+changes nothing that a port sees, because the macro acts only in a cycle with ``ce_in`` high.
+Groups left with their mux: ``rpt_data`` and ``used`` (port enable), ``bsc_est_mem``'s read data
+(loaded every cycle and seen at the unit's ports), ``ctl_rdata`` and the tracker's working
+registers (enables spread over the state machine), and the datapaths of the transform, detector,
+ingest and scheduler, which load in most cycles of a measurement.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The floorplan, grid, pins, macro rows and tree rules are release 1.0's. The tree is built
+through the gates:
+
+- A register gate is a sink of the tree, and the placer puts it among its flops, since its
+  output net pulls it there. The tree builder then gives each gated net a subtree of its own.
+- A macro gate comes off the tree before it is built, as the macro clock pins do in release
+  1.0. After the tree it is placed beside its macro's clock pin, and the macro's own clock
+  buffer (fed two levels above the leaf that clocks the wrapper's input gate) drives it.
+- The scan step connects the test enable of every register gate to ``scan_en``, so that every
+  flop shifts. The macro gates keep their test enable low, since the macros are on no chain.
+- ``ctrl_clk`` gets delay buffers ahead of its tree until its mean insertion at SS is within
+  12.5 ps of ``core_clk``'s at placement, as before. After routing the two must lie within
+  15 ps of each other (release 1.0: 3.9 ps, the speed grade: 46.5 ps), reported by clock and
+  gate level by ``make lp-clock-insertion``.
+- Clock gating checks are timed as sign-off times them, in both modes at every corner.
+
+Checks
+~~~~~~
+
+- The locked bench's 12 runs on the RTL and on the netlists (sign-off bench and gatesim, which
+  also starts from three random states and from all ones, so every gated register with a reset
+  that matters must be reset by ``enable | rst``).
+- ``bsc_sram_256x64`` asserts in simulation that its macro clock rises exactly in the cycles
+  with ``ce_in`` high. ``make lp-macro-clock-bad`` shows the check stopping the workload run of
+  a copy with the macro gates tied open, which no port and no proof can see.
+- The wrapper is proved alone against release 1.1's with a macro model that acts only on an
+  edge with ``ce_in`` high, and every unit is proved against release 1.1's at its ports with the
+  wrapper as a black box (``make lp-units``, ``make lp-units-bad``).
+- ``make lp-gate-list`` lists every gate with its unit, flop count, enable duty and clock toggle
+  rate from sign-off's workload activity, and fails where rate and duty differ by more than
+  0.005, where a register gate has fewer than 8 flops or a duty of one half or more.
+  ``make lp-gate-list-bad`` forces one gate open in a copy of the activity and must fail.
+- Scan flush through all 8 chains with the gates in shift, the four-state check on RTL and
+  netlist, equivalence of the final netlist, grid, layers, SLVT share, the floorplan and scan
+  check, and the abstract's pins against release 1.1's.
+
