@@ -33,13 +33,24 @@ BUDGET=${BUDGET:-1800}
 PERIOD=${PERIOD:-1017}                # ps, core_clk of the 983.04 MHz grade
 GATESYN=${GATESYN:-gatesyn}
 EQCHECK=${EQCHECK:-eqcheck}
+MODE=${MODE:-reset}
+REF_GROUPS=${REF_GROUPS:-}            # kit groups the references read too, for cells in the RTL
+BLACKBOX=${BLACKBOX:-}                # modules kept as boxes on both sides
 
-case $RESET in
-  *=[01]) ;;
-  *) give_up "RESET must read name=0 or name=1, not $RESET" ;;
-esac
-reset_name=${RESET%=*}
-reset_level=${RESET#*=}
+# Several resets are given as a list, such as "core_rst_n=0 ctrl_rst_n=0", and a unit without
+# one as none.
+reset_map=
+reset_names=
+for reset in $RESET; do
+  test "$reset" != none || continue
+  case $reset in
+    *=[01]) ;;
+    *) give_up "RESET must read name=0 or name=1, not $reset" ;;
+  esac
+  reset_map="$reset_map${reset_map:+, }${reset%=*}: ${reset#*=}"
+  reset_names="$reset_names --reset ${reset%=*}"
+done
+test -n "$reset_map" || test "$MODE" != reset || give_up "mode reset needs RESET"
 
 # LIBRARIES
 # The kit's own copy stands in while the project platform is not built yet.
@@ -54,7 +65,15 @@ for group in AO INVBUF OA SIMPLE SEQ; do
   test -f "$lib" || give_up "no $group LVT SS library in $lib_dir"
   cell_libs="$cell_libs $lib"
 done
+ref_libs=
+for group in $REF_GROUPS; do
+  lib=$(ls "$lib_dir"/asap7sc7p5t_${group}_LVT_SS_nldm_*.lib* 2>/dev/null | head -n 1)
+  test -f "$lib" || give_up "no $group LVT SS library in $lib_dir"
+  ref_libs="$ref_libs --lib $lib"
+done
+
 test -f "$MACRO_LIB" || give_up "no macro library $MACRO_LIB"
+ref_libs="$ref_libs --lib $MACRO_LIB"
 
 synth_libs=
 liberty=
@@ -98,6 +117,14 @@ for setting in "$@"; do
   parameters="$parameters -G $setting"
 done
 
+# A box that the unit does not contain is left out, so one list serves every unit.
+boxes=
+for box in $BLACKBOX; do
+  if cat $gold_files $new_files | grep -Eq "^[[:space:]]*module[[:space:]]+$box\b"; then
+    boxes="$boxes --blackbox $box"
+  fi
+done
+
 # WORK FOLDER
 # The checker refuses links and inputs in its own folder, so it runs in the resolved folder
 # and reads everything from in/ below it.
@@ -112,14 +139,15 @@ mkdir in
   echo "golden:" $gold_files
   echo "new:" $new_files
   echo "parameters: ${*:-none}"
-  echo "reset: $RESET for $RESET_CYCLES cycles of $CLOCK"
+  echo "reset: ${RESET:-none} for $RESET_CYCLES cycles of $CLOCK"
+  echo "boxes: ${BLACKBOX:-none}"
 } > sources.txt
 
 # REFERENCES
-$GATESYN ref --top "$module" $parameters --lib "$MACRO_LIB" --threads "$THREADS" \
+$GATESYN ref --top "$module" $parameters $ref_libs $boxes --threads "$THREADS" \
   --findings in/gold.findings -o in/gold.v $gold_files > gold_ref.log 2>&1 \
   || give_up "golden reference failed, see $out/gold_ref.log"
-$GATESYN ref --top "$module" $parameters --lib "$MACRO_LIB" --threads "$THREADS" \
+$GATESYN ref --top "$module" $parameters $ref_libs $boxes --threads "$THREADS" \
   --findings in/new.findings -o in/new_ref.v $new_files > new_ref.log 2>&1 \
   || give_up "new reference failed, see $out/new_ref.log"
 
@@ -127,7 +155,7 @@ $GATESYN ref --top "$module" $parameters --lib "$MACRO_LIB" --threads "$THREADS"
 # The unit is built as a block, so that equal registers are not joined. Without it the sixteen
 # equal we_q flops of the estimate memory became one and the proof ended undecided.
 $GATESYN --top "$module" $parameters $synth_libs --threads "$THREADS" --period "$PERIOD" \
-  --reset "$reset_name" --block --same-polarity --stages in/stages \
+  $reset_names $boxes --block --same-polarity --stages in/stages \
   -o in/new.v $new_files > new_synth.log 2>&1 \
   || give_up "synthesis failed, see $out/new_synth.log"
 
@@ -138,6 +166,11 @@ $GATESYN --top "$module" $parameters $synth_libs --threads "$THREADS" --period "
 # (the report FIFO) to agree from power-up, settled would hide the first cycles, and replace
 # claims one direction only. One cycle of the synchronous rst sets every flop that has a
 # reset, and rst stays a free input afterwards, so longer resets are covered too.
+clock_list=
+for clock in $CLOCK; do
+  clock_list="$clock_list${clock_list:+, }'$clock'"
+done
+
 write_job() {
   cat > "$1" <<EOF
 input_paths:
@@ -147,10 +180,8 @@ verilog_design1_top: '$module'
 verilog_design2_top: '$module'
 liberty_files: [$liberty]
 coarse_cells: true
-mode: reset
-reset: {$reset_name: $reset_level}
-reset_cycles: $RESET_CYCLES
-clock: ['$CLOCK']
+mode: $MODE
+clock: [$clock_list]
 golden_x: free
 hints: ['in/stages']
 threads: $THREADS
@@ -159,6 +190,11 @@ report_json: '$5.json'
 log_file: '$5.log'
 trace_vcd: '$5.vcd'
 EOF
+  if [ -n "$reset_map" ]; then
+    echo "reset: {$reset_map}" >> "$1"
+    echo "reset_cycles: $RESET_CYCLES" >> "$1"
+  fi
+  test "$(echo $CLOCK | wc -w)" -eq 1 || echo "control_rule: off" >> "$1"
 }
 
 write_job synth_job.yaml in/new_ref.v in/new.v in/new_ref.v.boxes synth_proof
