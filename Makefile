@@ -997,6 +997,7 @@ lp-signoff: lp-final
 	$(MAKE) --no-print-directory lp-checks
 
 lp-checks: lp-final
+	$(MAKE) --no-print-directory lp-units lp-units-bad
 	+$(LP_MAKE) scan-flush SCAN_NETLIST=$(LP_FINAL)/bsc.v
 	+$(LP_MAKE) xcheck xcheck-netlist XCHECK_NETLIST=$(LP_FINAL)/bsc.v
 	+$(LP_MAKE) equiv EQUIV_NETLIST=$(LP_FINAL)/bsc.v
@@ -1087,3 +1088,17 @@ lp-lef-pins: lp-final eco
 
 lp-lef-pins-bad:
 	sh tests/lef_pins_bad/run.sh $(PYTHON) $(LP_LEF_PINS_DIR)/release_1.1.lef $(LP_LEF_PINS_DIR)/bad
+
+# LOW-POWER UNITS
+# Every unit of release 1.3 against release 1.1's at its ports: the SRAM wrapper on a macro
+# model, the other units with the wrapper as a box on both sides, and the top in lockstep. The
+# wrapper with its macro gate on req or tied high, and the report unit with a registered take
+# or a gated used count, must each be rejected.
+.PHONY: lp-units lp-units-bad
+
+lp-units: lp-src platform
+	PLATFORM_DIR=$(PLATFORM_DIR) sh tools/lp_units.sh $(ECO_SRC)/rtl $(LP_SRC)/rtl $(REAL_BUILD)/$(LP_NAME)/units
+
+lp-units-bad: lp-src platform
+	PLATFORM_DIR=$(PLATFORM_DIR) sh tests/lp_proofs/run_bad.sh $(ECO_SRC)/rtl $(LP_SRC)/rtl $(REAL_BUILD)/$(LP_NAME)/units_bad
+
