@@ -1003,6 +1003,7 @@ lp-checks: lp-final
 	+$(LP_MAKE) equiv EQUIV_NETLIST=$(LP_FINAL)/bsc.v
 	+$(LP_MAKE) checks
 	$(PYTHON) flow/check_floorplan.py --def $(LP_FINAL)/bsc.def --chains $(LP_PLACE)/scan_chains.txt
+	sh tests/floorplan_bad/macro_gate.sh $(PYTHON) $(LP_FINAL)/bsc.def $(LP_PLACE)/scan_chains.txt $(LP_DIR)/floorplan_bad
 	$(MAKE) --no-print-directory lp-lef-pins lp-lef-pins-bad
 	$(MAKE) --no-print-directory lp-power-split lp-power-split-bad lp-gate-list lp-gate-list-bad
 	$(MAKE) --no-print-directory lp-clock-insertion lp-clock-insertion-bad lp-macro-clock-bad

@@ -577,10 +577,19 @@ def check_links(netlist, chain, flops):
     return []
 
 
+# A clock gate whose output reaches a macro's clock pin keeps its test enable tied low, since the
+# macros are on no chain; every other gate opens with scan_en.
+def clocks_macro(design, netlist, gate):
+    net = netlist.net_of.get((gate, "GCLK"))
+    loads = design["nets"].get(net, []) if net else []
+    return any(name != "PIN" and design["components"][name]["master"].startswith("fakeram") for name, _ in loads)
+
+
 def check_scan_enable(design, netlist, scan_flops):
     problems = []
-    sinks = [name for name in scan_flops]
-    sinks += [name for name, component in design["components"].items() if component["master"].startswith("ICG")]
+    gates = [name for name, component in design["components"].items() if component["master"].startswith("ICG")]
+    macro_gates = [name for name in gates if clocks_macro(design, netlist, name)]
+    sinks = [name for name in scan_flops] + [name for name in gates if name not in macro_gates]
     wrong = []
     for name in sinks:
         source, inverters = netlist.trace(name, "SE")
@@ -588,6 +597,13 @@ def check_scan_enable(design, netlist, scan_flops):
             wrong.append(name)
     if wrong:
         problems.append(f"{len(wrong)} scan enables not driven from scan_en through buffers, such as {wrong[0]}")
+    opened = []
+    for name in macro_gates:
+        source, inverters = netlist.trace(name, "SE")
+        if not source or source[0] == "PIN" or not netlist.master(source[0]).startswith("TIELO") or inverters % 2:
+            opened.append(name)
+    if opened:
+        problems.append(f"{len(opened)} macro clock gates without a test enable tied low, such as {opened[0]}")
     port_net = netlist.net_of.get(("PIN", "scan_en"))
     if port_net:
         widest = max(len(design["nets"][net]) - 1 for net in netlist.tree(port_net))
