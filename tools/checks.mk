@@ -14,8 +14,12 @@ EQUIV_LIBERTY = $(foreach vt,LVT RVT SLVT,$(foreach group,AO OA INVBUF SIMPLE SE
                   $(wildcard $(EQUIV_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
                 $(EQUIV_LIB)/fakeram_256x64.lib
 
-# The reference drops scan_out, which the RTL ties low and the chains drive.
-equiv_reference_command = $(GATESYN) ref --top bsc --lib $(EQUIV_LIB)/fakeram_256x64.lib --remove-port scan_out \
+# The reference drops scan_out, which the RTL ties low and the chains drive. EQUIV_REF_GROUPS names
+# kit libraries that the RTL instantiates cells of (SEQ for the clock gates of the low-power RTL).
+EQUIV_REF_GROUPS ?=
+equiv_reference_command = $(GATESYN) ref --top bsc \
+  $(foreach group,$(EQUIV_REF_GROUPS),--lib $(wildcard $(EQUIV_LIB)/asap7sc7p5t_$(group)_LVT_SS_nldm_*.lib*)) \
+  --lib $(EQUIV_LIB)/fakeram_256x64.lib --remove-port scan_out \
   --threads $(THREADS) --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
 
 equiv_job_command = sed -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(patsubst %,'%',$(EQUIV_LIBERTY))))|" \
