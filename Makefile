@@ -975,7 +975,7 @@ $(LP_SRC)/.done: $(STAMP_DIR)/$(LP_NAME)-src
 
 # Any target of the flow above on this implementation: make lp-place, lp-final, lp-scan-flush and so on.
 LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_DIR) RTL_FILES="$(LP_RTL_FILES)" \
-  IR_LIMITS=signoff/bsc_lp.limits.toml SIM_CELL_MODELS=$(ROOT)/lp/icg_model.v
+  IR_LIMITS=signoff/bsc_lp.limits.toml SIM_CELL_MODELS=$(ROOT)/lp/icg_model.v EQUIV_REF_GROUPS=SEQ
 
 lp-%: lp-src platform
 	+$(LP_MAKE) $*
