@@ -47,3 +47,19 @@ bsc_eco1,setup_slack_ns,0.074156
 bsc_eco1,synth_cells,47673
 bsc_eco1,timed_endpoints,46150
 bsc_eco1,wire_length_um,644773
+bsc_lp,bench_butterfly_engines,2
+bsc_lp,bench_measurement_cycles,26934
+bsc_lp,cell_area_um2,8088.18
+bsc_lp,core_area_um2,44584.6
+bsc_lp,die_area_um2,46543
+bsc_lp,excepted_endpoints,4
+bsc_lp,exceptions,5
+bsc_lp,hold_slack_ns,0.006456
+bsc_lp,max_delays_ns,1.16257
+bsc_lp,measurement_cycle_engines,53868
+bsc_lp,period_ns,1.16257
+bsc_lp,power_mw,56.4638
+bsc_lp,setup_slack_ns,0.064016
+bsc_lp,synth_cells,41154
+bsc_lp,timed_endpoints,46362
+bsc_lp,wire_length_um,611228

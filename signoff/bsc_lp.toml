@@ -23,7 +23,7 @@ sdc = ["constraints/bsc_shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flops are swapped in after the floorplan and stitched into eight chains after the first placement; the RTL ties scan_out low"
+reason = "the scan flops are swapped in after the floorplan and stitched into eight chains after the first placement, and the register gates take scan_en on their test enable; the RTL ties scan_out and every test enable low"
 
 [[crossing]]
 scheme = "synchroniser"
