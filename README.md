@@ -82,6 +82,55 @@ grade 983.04 MHz"). The sign-off configuration is `signoff/bsc_983.toml` with th
 | size | about 48,000 instances | 51,289 cells and 22 macros at synthesis | r20, size |
 | DRC, LVS, routing | no marker | 0 router violations, lvs passes, drc clean on sign-off's draw | r20 |
 
+## Low-power implementation (release 1.3)
+
+![Routed layout of the low-power implementation](doc/bsc_lp_layout.png)
+
+Release 1.1's function at 860.16 MHz with clock gates, on a layout of its own (run r23),
+305.10 x 152.55 um, from release 1.0's floorplan, grid and clock scripts. Its RTL is release
+1.1's with `lp/lp.patch`, which adds `bsc_clock_gate` around the kit's integrated clock gate:
+84 register gates over 5,913 flops (the SRAM wrappers' input and output registers, the report
+FIFO words and results, the register file's configuration, the tracker's best-beam table and
+its update and window registers) and 22 macro gates, each opened by the chip enable that drives
+its macro's `ce_in` (Uzhhorod-BSC plan, section "Low-power implementation (release 1.3)"). The
+sign-off configuration is `signoff/bsc_lp.toml` with the locked `signoff/bsc_lp.limits.toml`.
+
+| target | specification | measured | source |
+|---|---|---|---|
+| core clock | 860.16 MHz, setup at SS, hold at SS and FF | setup +64.0 ps at SS, hold +6.5 ps (worst, FF), clock gating checks in both modes | r23, slack |
+| `s_*` budget 465 ps | setup at SS, hold at FF | inputs +162.9 / +27.9 ps, `s_ready` +397.7 / +102.9 ps | r23, worst paths |
+| `rpt_*` budget 580 ps | setup at SS, hold at FF | `rpt_ready` +214.5 / +23.9 ps, outputs +277.0 / +47.4 ps | r23, worst paths |
+| `beam_*` budget 630 ps | setup at SS, hold at FF | `beam_ready` +207.6 / +27.1 ps, outputs +201.7 / +69.4 ps | r23, worst paths |
+| `ctrl_*` budget 1,050 ps | setup at SS, hold at FF | inputs +898.4 / +6.5 ps, outputs +948.4 / +57.4 ps | r23, worst paths |
+| total power | `power_mw` at most 65.0 mW on the workload at TT | 56.46 mW, of which 44.0 mW rest on the SRAM model (estimate) | r23, power, goals |
+| logic power | all but the 22 macros at most 15.0 mW | 12.45 mW (release 1.1: 20.43 mW) | r23, `make lp-power-split` |
+| gates | each gate's clock toggles as its enable's duty | 106 gates, rate equal to duty to the fourth decimal | r23, `make lp-gate-list` |
+| clock insertion | the two clocks' flops within 15 ps at SS after routing | `core_clk` 295.2 ps, `ctrl_clk` 300.7 ps, 5.5 ps apart; gated flops 295.8 ps, free 294.4 ps | r23, `make lp-clock-insertion` |
+| function | release 1.1's at every port, cycle for cycle | every unit proved against 1.1's, the top compared in lockstep; bench 12 of 12 on RTL and netlists | r23, `make lp-units`, bench, gatesim |
+| outline and pins | release 1.1's | abstract pins equal to release 1.1's in name, order, layer and shape | r23, `make lp-lef-pins` |
+| SLVT share | at most 28% of cells | 4.2% of 51,732 | r23, `make lp-checks` |
+| layers and grid | nothing above M7; M7 at most 25%, M6 at most 15% of tracks | M1 to M7 only, grid as release 1.0's | r23, `make lp-checks` |
+| static IR drop | at most 3% per rail, 1.5 mW per SRAM | 0.55% VDD, 0.47% VSS (estimate) | r23, ir |
+| measurement time | `measurement_cycles x engines <= 64,000` | 26,934 x 2 = 53,868 | r23, bench |
+| size | about 48,000 instances | 41,154 cells and 22 macros at synthesis, 51,732 placed | r23, size |
+| DRC, LVS, routing | no marker | 0 router violations, lvs passes, drc clean on sign-off's draw | r23 |
+
+Power on the workload at TT, split by `flow/power_split.py` from sign-off's instance powers.
+The logic part is the saving that does not depend on the SRAM model; the SRAM rows rest on the
+fakeram's Liberty, whose clock-pin energy is charged on every edge it sees.
+
+| part | release 1.1 (r22), mW | release 1.3 (r23), mW |
+|---|---|---|
+| flops (10,663) | 11.97 | 6.09 |
+| clock gates (106) | 0.00 | 0.10 |
+| clock tree | 4.96 | 2.88 |
+| other logic | 3.50 | 3.37 |
+| logic, all but the SRAMs | 20.43 | 12.45 |
+| SRAMs, Liberty clock pin (estimate) | 50.89 | 7.79 |
+| SRAMs, Liberty leakage and other pins (estimate) | 3.51 | 3.23 |
+| SRAMs, stated 1.5 mW each (estimate) | 33.00 | 33.00 |
+| total | 107.82 | 56.46 |
+
 ## Status
 
 Release 1.2 hands off both grades. In a fresh clone of commit d083974 with an empty build
@@ -176,6 +225,20 @@ Open, and not checked or resting on an estimate:
   at SS is 46.5 ps later than `core_clk`'s, because the tree's balancing stage works on
   placement estimates; the crossings pass at every corner (run r20).
 - Speed grade: only sign-off's own DRC draw of 100 windows ran on its layout.
+- Low-power implementation: sign-off's draw leaves four survivors, listed in `tb/pending`:
+  0 (TRP 14's best beam bit 0 stuck, no bench run gives TRP 14 an odd beam), 6 and 107 (those
+  of release 1.0), and 16 (the settings gate's clock inverted, explained by reading the unit,
+  not proved) (run r23).
+- Low-power implementation: the top is compared with release 1.1's in lockstep, not proved,
+  because the equivalence tool passes no clock tick through the reset synchronizers; every
+  unit below it is proved. The random stimulus never completes a report, so the report
+  handshake with a full FIFO rests on the report unit's proof (run r23).
+- Low-power implementation: its total power and IR drop rest on the fakeram model, whose
+  clock-pin term the macro gates cut by 43.1 mW; only the logic part (12.45 mW) is independent
+  of it. Clock insertion is about 60 ps longer than release 1.1's, which the top level must
+  balance (integration notes). Only sign-off's default DRC draw ran on its layout, global
+  route ends with 8 gcell edges one track over, and its gate-level runs take four times the
+  speed grade's time in sign-off's simulator (run r23).
 - The ECO stage pairs registers by name. A change that renames a register, moves logic across
   a register, or changes a port or a macro pin stops the stage rather than being patched.
 
@@ -190,7 +253,7 @@ content of one of its inputs changes (hash stamps in `build/stamps/`), not its d
 | `make synth` | `build/bsc/synth/bsc.v` and the cell count by unit |
 | `make place`, `make cts`, `make route`, `make final` | the stages, each saved in `build/bsc/<stage>/` |
 | `make groute` | global route alone after the tree, to judge a floorplan or tree change |
-| `make signoff` | the whole flow to GDS, the ECO on it and the speed grade's layout, the sign-off command on all three (`SIGNOFF_FLAGS=--release` for the release bars, `SIGNOFF_JOBS` for its jobs), and the project's own scripts; `make signoff-base` stops after release 1.0 |
+| `make signoff` | the whole flow to GDS, the ECO on it, the speed grade's and the low-power layouts, the sign-off command on all four (`SIGNOFF_FLAGS=--release` for the release bars, `SIGNOFF_JOBS` for its jobs), and the project's own scripts; `make signoff-base` stops after release 1.0 |
 | `make drc-seeds`, `make drc-windows` | the sign-off DRC with seeds 1 to 4 (one target a draw, so `make -j` runs them side by side), and the windows that the draws covered together |
 | `make worst-paths` | worst paths by unit and port group at SS and FF with a sign-off run's parasitics |
 | `make ir` | the flow's static IR drop of the final layout, fed at the M7 pins and on the sign-off run's power when it is there, in `build/bsc/ir/` |
@@ -209,6 +272,12 @@ content of one of its inputs changes (hash stamps in `build/stamps/`), not its d
 | `make g983-units`, `make g983-units-bad`, `make g983-even-distance` | the report link and estimate memory proved equal to release 1.1's at their ports, the registered take that must fail, the schedule check firing on an even write-back distance |
 | `make g983-handoff`, `make g983-views`, `make g983-worst-paths`, `make g983-integration-figures`, `make g983-picture` | the grade's hand-off views, checked, its port groups, integration figures and picture |
 | `make g983-lef-pins`, `make g983-lef-pins-bad` | the grade's abstract pins against release 1.1's, and the moved and renamed pins that must fail |
+| `make lp-src`, `make lp-<target>` | the low-power implementation: release 1.1's source with `lp/lp.patch` in `build/lp/src`, and any target of the flow above on it in `build/lp/` (`lp-place`, `lp-final`) |
+| `make lp-signoff`, `make lp-checks` | the sign-off command on `signoff/bsc_lp.toml`, and the project's own scripts on its layout: unit proofs, scan flush, four-state, equivalence, grid, layers, SLVT, floorplan and scan, abstract pins, power split, gate list, clock insertion and the macro clock check, each with its bad input |
+| `make lp-units`, `make lp-units-bad` | the SRAM wrapper and every unit against release 1.1's at their ports, the top in lockstep, and the four variants that must be rejected |
+| `make lp-power-split`, `make power-split-1.1` | the power split of a sign-off run (logic part at most 15.0 mW for the low-power run) |
+| `make lp-gate-list`, `make lp-clock-insertion`, `make lp-macro-clock-bad` | every gate with its duty and toggle rate, insertion by clock and gate level, and the wrapper's macro clock check firing on macro gates tied open |
+| `make lp-handoff`, `make lp-views`, `make lp-worst-paths`, `make lp-integration-figures`, `make lp-picture` | the low-power implementation's hand-off views, checked, its port groups, integration figures and picture |
 | `make ci` | the landing check (the test command) |
 
 `build/` may be a link to a folder under `/var/cache`. The test command is `make ci`, which
@@ -216,10 +285,11 @@ content of one of its inputs changes (hash stamps in `build/stamps/`), not its d
 flow through placement, the placed-design and floorplan checks, equivalence of the placed
 netlist with the RTL, the scan shift and after-reset simulations, and the early sign-off run
 on the placed DEF, then the design and bench checks of the ECO configuration on the patched
-copy, and last the speed grade's lock, design, bench and mutant checks, its flow through
-placement with the same placed and floorplan checks, its early sign-off run, equivalence of its
-placed netlist and its unit proofs. Release 1.0's mutants and the grade's even-distance check
-run in `make signoff` only. Every CI run starts in an emptied build folder
+copy, the speed grade's lock, design and bench checks, and last the low-power implementation's
+lock, design, bench and mutant checks, its flow through placement with the same placed and
+floorplan checks, its early sign-off run, equivalence of its placed netlist and its unit proofs.
+Release 1.0's mutants and the speed grade's mutants, flow, unit proofs and even-distance check
+run in `make signoff` only, since their RTL no longer changes. Every CI run starts in an emptied build folder
 (`/var/cache/bsc-ci`). From a fresh clone with an empty `HOME` on 8 threads it took 24 min
 14 s with release 1.0's mutants in, on a quiet machine, and 23 min 21 s without them with a
 sign-off run beside it; by its parts it takes about 19.5 min alone (run r21).
@@ -240,8 +310,9 @@ OpenROAD-flow-scripts with the ASAP7 platform, made into seven metals at build t
 | `tb/`, `tests/` | the testbench, its macro model, the cases and the bad inputs of the own checks |
 | `constraints/` | the SDC for the functional and shift modes |
 | `flow/` | floorplan, pins, grid, scan, clock tree, routing hooks and the own checks |
-| `signoff/` | the sign-off configurations of release 1.0, the ECO and the speed grade, and the locked limits |
+| `signoff/` | the sign-off configurations of release 1.0, the ECO, the speed grade and the low-power implementation, and the locked limits |
 | `g983/` | the speed grade's RTL patch, its design description, the even-distance patch and its check |
+| `lp/` | the low-power implementation's RTL patch, its design description and the clock gate's simulation model |
 | `eco/` | the ECO patch of release 1.1 (RTL, bench, model and cases), its design description and the script that writes the patch |
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/` | everything that names a particular tool |
