@@ -178,11 +178,11 @@ SRAM reads, crossings and the power figures.
    * - ``used`` and ``rpt_data`` change only on a take or a new report, so the gating rule would give them a gate whose enable holds ``rpt_ready``. At the gate that input must arrive before a clock that leads the flops by the gate and its buffers, and making the enable a cycle earlier means registering the take, which drops a report built in the cycle after the fourth take (finding 13). The locked bench never raises ``rpt_ready`` while a report is built.
      - high
      - A group whose enable depends on a port input in the same cycle keeps its mux, and the report builder stays among the proved units. Plan, "Low-power implementation (release 1.3)", "Gating rule".
-     - ``make lp-units``: ``bsc_report`` proved sequentially equivalent to release 1.1's at its ports; ``make lp-units-bad``: a report builder with ``used`` gated on the take must fail (run r23)
+     - ``make lp-units``: ``bsc_report`` proved sequentially equivalent to release 1.1's at its ports; ``make lp-units-bad``: report builders with a registered take and with ``used`` behind a gate are both NOT EQUIVALENT (run r23)
    * - A proof that treats the macro as a black box needs the same inputs in both designs. In 1.1 its clock pin is ``core_clk``, in 1.3 the gated clock, which differs in every cycle with ``ce_in`` low, so the three units that hold the macros would fall to bench comparison only.
      - medium
      - ``bsc_sram_256x64`` is proved alone, 1.3 against 1.1, with a macro model that acts only on an edge with ``ce_in`` high, and the unit proofs take the wrapper as a black box.
-     - ``make lp-units`` (wrapper proof, then the unit proofs); a wrapper whose macro gate does not take ``ce_in`` must fail it (run r23)
+     - ``make lp-units``: the wrapper proved against 1.1's on a macro model that acts only with ``ce_in`` high, then every unit with the wrapper boxed; ``make lp-units-bad``: wrappers whose macro gate takes ``req`` or is tied high fail it (run r23)
    * - A macro gate tied open lets every edge through, but ``ce_in`` still blocks every access, so every port matches 1.1 and the bench, the comparison and the proof pass. The same holds for a missing ``| rst`` on a group whose reset value is rewritten before a port sees it.
      - medium
      - The wrapper asserts in simulation that its macro clock rises exactly in the cycles with ``ce_in`` high, and the gate list compares each gate's clock toggle rate on the workload with its enable duty.
