@@ -43,7 +43,7 @@ Stages
      - +64.0 / +6.4 ps
      - +73.8 / +5.1 ps
 
-The placed miss was a synthesis draw on an unchanged path; the repair after the tree mended it,
+The cell count by unit is in ``runs/excerpts/r23-cells-by-unit.txt``. The placed miss was a synthesis draw on an unchanged path; the repair after the tree mended it,
 and the worst path after routing is a butterfly product (+64.0 ps). The gates cut the hold
 buffers on the SRAM inputs by half, because the wrapper's address and data registers sit behind
 their input gate and arrive later.
