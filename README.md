@@ -290,9 +290,11 @@ lock, design, bench and mutant checks, its flow through placement with the same 
 floorplan checks, its early sign-off run, equivalence of its placed netlist and its unit proofs.
 Release 1.0's mutants and the speed grade's mutants, flow, unit proofs and even-distance check
 run in `make signoff` only, since their RTL no longer changes. Every CI run starts in an emptied build folder
-(`/var/cache/bsc-ci`). From a fresh clone with an empty `HOME` on 8 threads it took 24 min
-14 s with release 1.0's mutants in, on a quiet machine, and 23 min 21 s without them with a
-sign-off run beside it; by its parts it takes about 19.5 min alone (run r21).
+(`/var/cache/bsc-ci`). Before the low-power work, a fresh clone with an empty `HOME` on 8
+threads took 23 min 21 s with a sign-off run beside it, about 19.5 min alone by its parts (run
+r21). The low-power checks took the place of the grade's mutants, flow, early run, equivalence
+and unit proofs, which cost about the same by their parts; the new set was not timed from a
+fresh clone before landing.
 
 The project needs the machine's `signoff` command, which is its sign-off; only SIGNOFF PASS
 is signed off. The synthesis, layout, simulation and equivalence tools, their versions and
