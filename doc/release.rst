@@ -1,6 +1,75 @@
 Uzhhorod-BSC releases
 =====================
 
+Release 1.3
+-----------
+
+Release 1.3 adds a third implementation of release 1.1's function: the low-power
+implementation at 860.16 MHz, with clock gates, on a layout of its own in the same die and with
+the same pins, registers and cycle rules (Uzhhorod-BSC plan, section "Low-power implementation
+(release 1.3)"). It hands off release 1.1, the speed grade and the low-power implementation.
+
+The low-power RTL is release 1.1's with ``lp/lp.patch``, applied after ``eco/eco1.patch`` to a
+copy under ``build/lp/src``. It adds ``bsc_clock_gate`` around the kit's integrated clock gate,
+84 register gates over 5,913 flops and 22 macro gates, each opened by the chip enable that
+drives its macro's ``ce_in``. Groups whose enable comes from a port in the same cycle keep
+their mux. ``rtl/``, ``tb/``, ``model/``, ``tests/cases/`` and ``eco/eco1.patch`` are
+unchanged, and releases 1.0, 1.1 and 1.2 build as before. ``make signoff`` builds and signs off
+all four designs: 1.0 with ``signoff/bsc.toml``, 1.1 with ``signoff/bsc_eco1.toml``, the speed
+grade with ``signoff/bsc_983.toml`` and the low-power implementation with
+``signoff/bsc_lp.toml``.
+
+Release 1.3 was built in a fresh clone with an empty build folder and signed off from commit
+b8b1e2e (run r24): ``make signoff SIGNOFF_FLAGS=--release`` gave SIGNOFF PASS with the release
+bars for ``bsc``, ``bsc_eco1``, ``bsc_983`` and ``bsc_lp``, and the project's own scripts passed
+on all four layouts. The final DEFs of releases 1.0 and 1.1 and of the speed grade came out as
+before, and the low-power layout as in run r23. The low-power hand-off SDC missed its read-back
+check by 0.07 ps (shift mode, SS, hold +24.10 ps against sign-off's +21.02 ps, tolerance
+3.0 ps), so its views are not yet released as checked.
+
+Contents of 1.3
+~~~~~~~~~~~~~~~
+
+``make eco-handoff``, ``make g983-handoff`` and ``make lp-handoff`` write the views of release
+1.1, the speed grade and the low-power implementation (GDS, DEF, LEF abstract, Liberty at SS,
+TT and FF, netlist, SPEF, SDC of each mode, pin order, the seven-metal script and the IR
+report), each from its own sign-off run, and ``make eco-views``, ``make g983-views`` and ``make
+lp-views`` compare their timing views with flat timing. ``make lp-lef-pins`` shows that the
+low-power abstract has release 1.1's pins.
+
+Figures of the low-power implementation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the release run r24 and run r23, on the low-power layout: SIGNOFF PASS with the release
+bars (29 checks), setup +64.0 ps at SS, hold +6.5 ps at FF, 56.46 mW on the workload at TT
+(logic 12.45 mW, SRAMs 44.0 mW as modelled), IR drop 0.55% / 0.47%, SLVT 4.2% of 51,732 cells,
+measurement 26,934 x 2 = 53,868 cycles, mutants 27 of 30 and 19 of 20, 106 gates with toggle
+rate equal to enable duty, the two clocks' flops 5.5 ps apart at SS. The full table is in the
+README.
+
+Known limits of 1.3
+~~~~~~~~~~~~~~~~~~~
+
+The limits of releases 1.0 to 1.2 below hold, and these are new for the low-power
+implementation:
+
+- Its total power (56.46 mW) and IR drop rest on the fakeram model, whose clock-pin energy the
+  macro gates cut by 43.1 mW; a compiled SRAM may save less. The logic part, 12.45 mW against
+  20.43 mW, does not depend on that model.
+- The top module is compared with release 1.1's in lockstep under random stimulus and the
+  bench, not proved; every unit below it is proved. The random stimulus never completes a
+  report, so the report handshake with a full FIFO rests on the report unit's proof.
+- Sign-off's mutant draw leaves four survivors, listed in ``tb/pending``: two of release 1.0,
+  one that no bench run reaches (TRP 14's best beam bit 0) and one explained by reading the
+  register file, not proved (run r23).
+- Clock insertion at SS is 58.6 ps longer than release 1.1's; the gated and free flops arrive
+  together and the two clocks lie 5.5 ps apart.
+- Its hand-off SDC misses the read-back check by 0.07 ps in shift mode at SS, and its timing
+  views were not compared with flat timing (run r24).
+- Only sign-off's default DRC draw of 100 windows ran on its layout, and global route ends with
+  8 gcell edges one track over the derated capacity, with detailed routing clean.
+
+
 Release 1.2
 -----------
 
@@ -310,6 +379,13 @@ Known limits
 
 Rebuilding
 ~~~~~~~~~~
+
+Release 1.3, from a clone of its commit with ``build/`` a link to an empty folder::
+
+    make signoff SIGNOFF_FLAGS=--release   # releases 1.0 and 1.1, the speed grade and the low-power implementation
+    make eco-handoff eco-views             # release 1.1's views, checked
+    make g983-handoff g983-views           # the speed grade's views, checked
+    make lp-handoff lp-views               # the low-power implementation's views, checked
 
 Release 1.2, from a clone of its commit with ``build/`` a link to an empty folder::
 

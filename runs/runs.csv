@@ -22,3 +22,4 @@ r20,2026-12-24,7f24d59,signoff,43.8,0,3.6,14,0,,60503,speed grade: SIGNOFF PASS 
 r21,2026-12-24,d083974,release,43.8,0,3.6,14,0,,60503,release 1.2 from a fresh clone: SIGNOFF PASS with the release bars for bsc (29) bsc_eco1 (30) and bsc_983 (29); 1.0 and 1.1 DEFs unchanged; grade DEF as r20; own scripts and both hand-offs checked; CI 23 min 21 s
 r22,2026-12-24,7ac5a1f,power,,,,,,,,release 1.1's power split from its own layout: logic 20.43 mW (flops 11.97 tree 4.96 other 3.50) SRAM Liberty 54.40 mW (clock pin 50.89) stated 33.00 total 107.82 mW
 r23,2026-12-24,b8b1e2e,signoff,64.0,0,6.5,8,0,8088,51732,low-power implementation: SIGNOFF PASS of bsc_lp with 28 checks; 56.46 mW (logic 12.45 against 20.43); 106 gates duty equal to toggle rate; clocks 5.5 ps apart; IR 0.55%; mutants 27/30 19/20; unit proofs pass with the top in lockstep
+r24,2026-12-24,b8b1e2e,release,64.0,0,6.5,8,0,8088,51732,release 1.3 from a fresh clone: SIGNOFF PASS with the release bars for bsc (29) bsc_eco1 (30) bsc_983 (29) and bsc_lp (29); DEFs of 1.0 1.1 and the grade unchanged; own scripts pass; lp hand-off SDC read-back misses by 3.07 ps in shift SS (tolerance 3.0)

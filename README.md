@@ -133,6 +133,13 @@ fakeram's Liberty, whose clock-pin energy is charged on every edge it sees.
 
 ## Status
 
+Release 1.3 adds the low-power implementation. In a fresh clone of commit b8b1e2e, `make
+signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS with the release bars for `bsc`, `bsc_eco1`,
+`bsc_983` and `bsc_lp`, the own scripts passed on all four layouts, and the DEFs of releases
+1.0, 1.1 and the speed grade came out unchanged (run r24). Open: the low-power hand-off SDC
+misses its read-back check by 0.07 ps (shift, SS), and its views were not compared with flat
+timing.
+
 Release 1.2 hands off both grades. In a fresh clone of commit d083974 with an empty build
 folder, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS with the release bars for
 release 1.0 (`signoff/bsc.toml`, 29 checks), release 1.1 (`signoff/bsc_eco1.toml`, 30 checks)
