@@ -454,11 +454,25 @@ HANDOFF_MODES = func shift
 VIEW_CORNERS  = SS TT FF
 SIGNOFF_SDC   = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_OUT)/timing/$(mode)/$(corner)/effective.sdc))
 
+# Sequential views without the clock gates' GCLK arc condition, read by the hand-off SDC's
+# writer and its check (flow/icg_views.py says why). Built in the build folder from the kit's.
+ICG_VIEW_DIR  = $(BUILD)/icg_views
+
+$(ICG_VIEW_DIR)/.done: flow/icg_views.py $(PLATFORM_DIR)/.done
+	rm -rf $(ICG_VIEW_DIR)
+	$(PYTHON) flow/icg_views.py --lib-dir $(PLATFORM_DIR)/lib/NLDM --out $(ICG_VIEW_DIR)
+	touch $@
+
+.PHONY: icg-views-bad
+icg-views-bad: $(PLATFORM_DIR)/.done
+	sh tests/icg_views_bad/run.sh $(PYTHON) $(PLATFORM_DIR)/lib/NLDM $(BUILD)/icg_views_bad
+
 handoff: $(HANDOFF_DIR)/SHA256SUMS
 
 $(STAMP_DIR)/handoff: $(FINAL_DIR)/bsc.gds $(HANDOFF_SDC) flow/pin_order.txt flow/make_platform.py \
                       flow/write_timing_view.tcl flow/write_abstract.tcl flow/check_abstract.tcl \
                       flow/check_timing_views.tcl flow/ir_readme.py flow/write_handoff_sdc.tcl flow/check_handoff_sdc.tcl \
+                      flow/icg_views.py \
                       signoff/bsc.toml signoff/bsc.limits.toml $(PLATFORM_DIR)/.done FORCE
 	+$(call write_stamp,$(layout_version),$(addprefix $(FINAL_DIR)/bsc.,def v spef) $(SIGNOFF_OUT)/report.json \
 	  $(SIGNOFF_SDC) $(shell find $(SIGNOFF_IR) -type f 2>/dev/null | LC_ALL=C sort),$(HANDOFF_DIR)/SHA256SUMS)
@@ -472,16 +486,16 @@ HANDOFF_CONFIG ?= signoff/bsc.toml
 
 .PHONY: handoff-views eco-handoff eco-views
 
-handoff-views:
+handoff-views: $(ICG_VIEW_DIR)/.done
 	@test -d $(SIGNOFF_IR) || { echo "handoff: no IR report in $(SIGNOFF_IR), so run the sign-off on this layout first" >&2; exit 1; }
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_WORK)/out
 	cp $(HANDOFF_LAYOUT)/bsc.gds $(HANDOFF_LAYOUT)/bsc.def $(HANDOFF_LAYOUT)/bsc.v $(HANDOFF_LAYOUT)/bsc.spef $(HANDOFF_WORK)/out/
-	cp flow/pin_order.txt flow/make_platform.py $(HANDOFF_WORK)/out/
+	cp flow/pin_order.txt flow/make_platform.py flow/icg_views.py $(HANDOFF_WORK)/out/
 	for mode in $(HANDOFF_MODES); do \
 	  sdc=constraints/bsc_$$mode.sdc; [ $$mode = func ] && sdc=$(SYNTH_SDC); \
-	  PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(HANDOFF_LAYOUT)/bsc.def SPEF=$(HANDOFF_LAYOUT)/bsc.spef SDC=$$sdc \
-	    OUT=$(HANDOFF_WORK)/out/bsc_$$mode.sdc \
+	  PLATFORM_DIR=$(PLATFORM_DIR) ICG_VIEW_DIR=$(ICG_VIEW_DIR) DEF=$(HANDOFF_LAYOUT)/bsc.def \
+	    SPEF=$(HANDOFF_LAYOUT)/bsc.spef SDC=$$sdc OUT=$(HANDOFF_WORK)/out/bsc_$$mode.sdc \
 	    openroad -no_splash -threads $(THREADS) -exit flow/write_handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$$mode.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/sdc_$$mode.log; exit 1; }; \
 	done
@@ -518,14 +532,15 @@ handoff-views:
 HANDOFF_SDC_DIR  ?= $(HANDOFF_DIR)
 HANDOFF_SDC_LOGS ?= $(BUILD)/bsc/handoff_sdc
 
-check-handoff-sdc:
+check-handoff-sdc: $(ICG_VIEW_DIR)/.done
 	rm -rf $(HANDOFF_SDC_LOGS)
 	mkdir -p $(HANDOFF_SDC_LOGS)
 	@status=0; \
 	for mode in $(HANDOFF_MODES); do \
 	  for corner in $(VIEW_CORNERS); do \
 	    log=$(HANDOFF_SDC_LOGS)/check_$${mode}_$$corner.log; \
-	    PLATFORM_DIR=$(PLATFORM_DIR) MODE=$$mode CORNER=$$corner SIGNOFF_RUN=$(SIGNOFF_OUT) WORK=$(HANDOFF_SDC_LOGS) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) ICG_VIEW_DIR=$(ICG_VIEW_DIR) MODE=$$mode CORNER=$$corner \
+	      SIGNOFF_RUN=$(SIGNOFF_OUT) WORK=$(HANDOFF_SDC_LOGS) \
 	      NETLIST=$(HANDOFF_SDC_DIR)/bsc.v SPEF=$(HANDOFF_SDC_DIR)/bsc.spef SDC=$(HANDOFF_SDC_DIR)/bsc_$$mode.sdc \
 	      sta -no_splash -threads $(THREADS) -exit flow/check_handoff_sdc.tcl > $$log 2>&1 || { status=1; tail -3 $$log; }; \
 	    grep -E "^(PASS|FAIL|handoff sdc check)" $$log; \
@@ -535,8 +550,8 @@ check-handoff-sdc:
 
 # A renamed port group, budgets without their reference pins and a missing sign-off figure must
 # each fail the check.
-check-handoff-sdc-bad:
-	sh tests/handoff_sdc_bad/run.sh $(PLATFORM_DIR) $(HANDOFF_DIR) $(SIGNOFF_OUT) $(BUILD)/bsc/handoff_sdc_bad $(THREADS)
+check-handoff-sdc-bad: $(ICG_VIEW_DIR)/.done
+	ICG_VIEW_DIR=$(ICG_VIEW_DIR) sh tests/handoff_sdc_bad/run.sh $(PLATFORM_DIR) $(HANDOFF_DIR) $(SIGNOFF_OUT) $(BUILD)/bsc/handoff_sdc_bad $(THREADS)
 
 # TIMING VIEWS AGAINST FLAT TIMING
 # Each corner's view is compared with flat timing of the final layout. One session reads the
@@ -1007,6 +1022,7 @@ lp-checks: lp-final
 	$(MAKE) --no-print-directory lp-lef-pins lp-lef-pins-bad
 	$(MAKE) --no-print-directory lp-power-split lp-power-split-bad lp-gate-list lp-gate-list-bad
 	$(MAKE) --no-print-directory lp-clock-insertion lp-clock-insertion-bad lp-macro-clock-bad
+	+$(LP_MAKE) icg-views-bad
 
 # The logic part of the power (everything but the SRAMs) must stay within LP_LOGIC_MW, the
 # part that does not rest on the SRAM model.

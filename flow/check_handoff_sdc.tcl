@@ -27,13 +27,21 @@ if {[catch {
   package require json
 
   # LIBRARIES
-  # One corner in the session, and the cell views in the order that sign-off reads them.
+  # One corner in the session, and the cell views in the order that sign-off reads them. The
+  # sequential views come from flow/icg_views.py, without the condition on the clock gates' GCLK
+  # arc, since with the test enable held high in shift mode the timer would otherwise leave every
+  # gated register untimed, where sign-off times them.
   set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+  set icg_dir $::env(ICG_VIEW_DIR)
   foreach vt {RVT LVT SLVT} {
     foreach stem [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
                     OA_${vt}_${corner}_nldm_211120.lib.gz SEQ_${vt}_${corner}_nldm_220123.lib \
                     SIMPLE_${vt}_${corner}_nldm_211120.lib.gz] {
-      read_liberty $lib_dir/asap7sc7p5t_$stem
+      set dir [expr {[string match SEQ_* $stem] ? $icg_dir : $lib_dir}]
+      if {![file exists $dir/asap7sc7p5t_$stem]} {
+        error "no library $dir/asap7sc7p5t_$stem"
+      }
+      read_liberty $dir/asap7sc7p5t_$stem
     }
   }
   read_liberty $lib_dir/fakeram_256x64.lib

@@ -9,13 +9,20 @@ foreach vt {L R SL} {
 }
 read_lef $platform/lef/fakeram_256x64.lef
 
+# The sequential views are those of flow/icg_views.py, as in the check of the written file, so
+# that the reference registers are chosen with the gated registers clocked in shift mode too.
+set icg_dir $::env(ICG_VIEW_DIR)
 define_corners {*}$corners
 foreach corner $corners {
   foreach vt {LVT RVT SLVT} {
     foreach stem [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
                     OA_${vt}_${corner}_nldm_211120.lib.gz SEQ_${vt}_${corner}_nldm_220123.lib \
                     SIMPLE_${vt}_${corner}_nldm_211120.lib.gz] {
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_$stem
+      set dir [expr {[string match SEQ_* $stem] ? $icg_dir : $lib_dir}]
+      if {![file exists $dir/asap7sc7p5t_$stem]} {
+        error "no library $dir/asap7sc7p5t_$stem"
+      }
+      read_liberty -corner $corner $dir/asap7sc7p5t_$stem
     }
   }
   read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
