@@ -357,37 +357,57 @@ drc-windows:
 	$(KLAYOUT_PYTHON) flow/drc_windows.py --def $(DRC_DEF) $(DRC_RUNS)
 
 # CONTINUOUS INTEGRATION
-# The function groups of sign-off come first, then the flow through placement and the placed
-# design's checks, then the ECO's design and bench on its changed copy, the speed grade's design
-# and bench, and last the low-power implementation's function groups with its mutants, its flow
-# through placement with the same checks, its equivalence and its unit proofs. Release 1.0's
-# mutants and the released speed grade's mutants, flow and unit proofs are left to make signoff,
-# since their RTL and benches no longer change.
+# The platform and the patched copies are made first. Then two streams run side by side, each on
+# build folders and sign-off outputs of its own, and neither remakes what the other reads. The
+# first runs the function groups of sign-off, the flow through placement and the placed design's
+# checks, then the ECO's design and bench on its changed copy and the speed grade's design and
+# bench. The second runs the low-power implementation's function groups with its mutants, its
+# flow through placement with the same checks, its equivalence and its unit proofs. Release
+# 1.0's mutants and the released speed grade's mutants, flow and unit proofs are left to make
+# signoff, since their RTL and benches no longer change. The layout keeps THREADS in both
+# streams, so that placement repeats as in make signoff; the first stream's sign-off runs take
+# one job less. The first stream prints as it runs and the second's log follows.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage
 CI_G983_CHECKS    ?= lock,design,bench
 CI_LP_CHECKS      ?= lock,design,bench,mutants
+CI_BASE_JOBS      ?= $(shell expr $(THREADS) - 1)
+
+.PHONY: ci-base ci-lp
 
 ci:
 	$(PYTHON) model/check_model.py
-	signoff run signoff/bsc.toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff_ci -j $(THREADS)
+	$(MAKE) --no-print-directory platform eco-src g983-src lp-src
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory ci-lp > $(BUILD)/ci-lp.log 2>&1 & lp=$$!; \
+	  $(MAKE) --no-print-directory ci-base; base=$$?; \
+	  wait $$lp; low_power=$$?; \
+	  echo "ci: the low-power stream's output follows"; cat $(BUILD)/ci-lp.log; \
+	  echo "ci: first stream exit $$base, low-power stream exit $$low_power"; \
+	  [ $$base -eq 0 ] && [ $$low_power -eq 0 ]
+
+ci-base:
+	signoff run signoff/bsc.toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff_ci -j $(CI_BASE_JOBS)
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-placed
 	$(PYTHON) flow/check_floorplan.py
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory scan-flush xcheck xcheck-netlist checks
 	$(MAKE) --no-print-directory scan-flush-bad xcheck-bad checks-bad check-placed-bad
-	signoff run signoff/bsc.toml --early $(PLACE_DIR)/bsc.def -j $(THREADS)
-	$(MAKE) --no-print-directory eco-src
-	signoff run signoff/bsc_eco1.toml --only design,bench --out $(BUILD)/signoff_ci_eco1 -j $(THREADS)
-	$(MAKE) --no-print-directory g983-src
-	signoff run signoff/bsc_983.toml --only $(CI_G983_CHECKS) --out $(BUILD)/signoff_ci_983 -j $(THREADS)
-	$(MAKE) --no-print-directory lp-src
+	signoff run signoff/bsc.toml --early $(PLACE_DIR)/bsc.def -j $(CI_BASE_JOBS)
+	signoff run signoff/bsc_eco1.toml --only design,bench --out $(BUILD)/signoff_ci_eco1 -j $(CI_BASE_JOBS)
+	signoff run signoff/bsc_983.toml --only $(CI_G983_CHECKS) --out $(BUILD)/signoff_ci_983 -j $(CI_BASE_JOBS)
+
+# Calls the low-power flow without the lp- targets, whose prerequisites would remake the stamps
+# of the first stream's platform and patched copy.
+ci-lp:
 	signoff run signoff/bsc_lp.toml --only $(CI_LP_CHECKS) --out $(BUILD)/signoff_ci_lp -j $(THREADS)
-	$(MAKE) --no-print-directory lp-place lp-check-placed
+	+$(LP_MAKE) place check-placed
 	$(PYTHON) flow/check_floorplan.py --def $(LP_PLACE)/bsc.def --chains $(LP_PLACE)/scan_chains.txt
 	signoff run signoff/bsc_lp.toml --early $(LP_PLACE)/bsc.def --out $(BUILD)/signoff_ci_lp_early -j $(THREADS)
-	$(MAKE) --no-print-directory lp-equiv
-	$(MAKE) --no-print-directory lp-units lp-units-bad
+	+$(LP_MAKE) equiv
+	$(LP_UNITS)
+	$(LP_UNITS_BAD)
+	+$(LP_MAKE) icg-views-bad
 
 # SIGN-OFF
 # The whole flow to GDS, the sign-off command on it, then the project's own scripts on the
@@ -1113,9 +1133,12 @@ lp-lef-pins-bad:
 # or a gated used count, must each be rejected.
 .PHONY: lp-units lp-units-bad
 
+LP_UNITS     = PLATFORM_DIR=$(PLATFORM_DIR) sh tools/lp_units.sh $(ECO_SRC)/rtl $(LP_SRC)/rtl $(REAL_BUILD)/$(LP_NAME)/units
+LP_UNITS_BAD = PLATFORM_DIR=$(PLATFORM_DIR) sh tests/lp_proofs/run_bad.sh $(ECO_SRC)/rtl $(LP_SRC)/rtl $(REAL_BUILD)/$(LP_NAME)/units_bad
+
 lp-units: lp-src platform
-	PLATFORM_DIR=$(PLATFORM_DIR) sh tools/lp_units.sh $(ECO_SRC)/rtl $(LP_SRC)/rtl $(REAL_BUILD)/$(LP_NAME)/units
+	$(LP_UNITS)
 
 lp-units-bad: lp-src platform
-	PLATFORM_DIR=$(PLATFORM_DIR) sh tests/lp_proofs/run_bad.sh $(ECO_SRC)/rtl $(LP_SRC)/rtl $(REAL_BUILD)/$(LP_NAME)/units_bad
+	$(LP_UNITS_BAD)
 
