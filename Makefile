@@ -1015,6 +1015,21 @@ LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_DIR) RTL_FILES="$(LP_RTL_FILES
 lp-%: lp-src platform
 	+$(LP_MAKE) $*
 
+# Sign-off's DRC draws on the low-power layout, side by side (make -j 4 lp-drc-seeds), and the
+# windows that they and the sign-off run's default draw covered together.
+LP_DRC_OUT   = $(LP_DIR)/signoff_drc
+LP_DRC_SEEDS ?= 1 2 3 4
+LP_DRC_RUNS  = $(LP_SIGNOFF_OUT) $(foreach seed,$(LP_DRC_SEEDS),$(LP_DRC_OUT)_$(seed))
+
+.PHONY: lp-drc-seeds lp-drc-windows
+
+lp-drc-seeds:
+	$(MAKE) --no-print-directory drc-seeds DRC_CONFIG=signoff/bsc_lp.toml DRC_OUT=$(LP_DRC_OUT) \
+	  DRC_SEEDS="$(LP_DRC_SEEDS)"
+
+lp-drc-windows:
+	$(MAKE) --no-print-directory drc-windows DRC_DEF=$(LP_FINAL)/bsc.def DRC_RUNS="$(LP_DRC_RUNS)"
+
 # LOW-POWER SIGN-OFF
 # The sign-off command on this implementation's configuration, then the project's own scripts on
 # its final netlist and layout: scan flush with the register gates opened by scan_en, four-state
