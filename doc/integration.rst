@@ -212,6 +212,7 @@ netlist       the routed netlist with the scan chains stitched
 SPEF          parasitics of the routed block
 SDC           both modes' constraints with every value resolved, the clock skew term included
 technology    ``flow/make_platform.py``, which builds the seven-layer ASAP7 setup
+ICG views     ``flow/icg_views.py``, which writes the kit's sequential views for shift mode
 IR report     static drop per rail, with its assumption of 1.5 mW per SRAM macro
 ============  ===========================================================================
 
@@ -231,7 +232,8 @@ budgets and the reset bounds as the timer resolved them. The port budgets count 
 clock pin of one port register of each clock, the one nearest the mean clock arrival, as in
 the block's own timing, and the header of each file gives that mean arrival at SS, TT and FF.
 Before the hand-off folder is written, each file is read back in a fresh timing session
-with the hand-off netlist, SPEF and the kit's Liberty, one mode and corner a session, and
+with the hand-off netlist, SPEF and the kit's Liberty (the sequential views from
+``flow/icg_views.py``, below), one mode and corner a session, and
 its worst setup and hold slack must agree with the sign-off run within 3 ps
 (``make check-handoff-sdc``; ``make check-handoff-sdc-bad`` shows the check failing on a
 renamed bus, a renamed port, budgets without their reference pins and a missing sign-off
@@ -321,7 +323,20 @@ and shape (``make lp-lef-pins``, run r23). What changes for the top level:
   gates cut; a compiled SRAM may save less or more.
 
 ``make lp-handoff`` builds its views into ``build/lp/bsc/handoff/`` the same way as release
-1.0's, from its sign-off run. The figures below come from the low-power layout, timed flat as in
+1.0's, from its sign-off run, and ``make lp-views`` compares its timing views with flat timing
+(run r25: SDC read back within 0.67 ps in both modes at every corner, views within -1.3 to
++6.1 ps of flat timing).
+
+The kit's ICG cells put the condition ``(ENA) + (!ENA * SE)`` on their CLK to GCLK arc. With
+``scan_en`` held at 1 by the shift mode's case analysis, the timer then passes no clock edge
+through a gate, and every register behind one of the 84 register gates is left untimed in
+shift mode, where sign-off times it (the 22 macro gates keep their test enable low). A top level that times this block's netlist in shift mode should read
+the sequential views that ``flow/icg_views.py`` (in the hand-off folder) writes from the kit's,
+with that one condition taken off each ICG cell; every other line is the kit's. The hand-off
+SDC writer and its read-back check read those views. With the kit's views the read-back of the
+shift mode gave hold +24.10 ps at SS against sign-off's +21.02 ps, since the worst hold path,
+into a register behind bank 2's output gate, was not timed (run r25). The functional mode is
+timed alike with either view, since no gate's enables are constant there. The figures below come from the low-power layout, timed flat as in
 section "Clock insertion and port loads" (``make lp-integration-figures``, run r23).
 
 ====================================================  =====================  =====================  =====================

@@ -24,8 +24,13 @@ b8b1e2e (run r24): ``make signoff SIGNOFF_FLAGS=--release`` gave SIGNOFF PASS wi
 bars for ``bsc``, ``bsc_eco1``, ``bsc_983`` and ``bsc_lp``, and the project's own scripts passed
 on all four layouts. The final DEFs of releases 1.0 and 1.1 and of the speed grade came out as
 before, and the low-power layout as in run r23. The low-power hand-off SDC missed its read-back
-check by 0.07 ps (shift mode, SS, hold +24.10 ps against sign-off's +21.02 ps, tolerance
-3.0 ps), so its views are not yet released as checked.
+check there (shift mode, SS, hold +24.10 ps against sign-off's +21.02 ps, tolerance 3.0 ps):
+with the kit's ICG views the timer leaves every register behind a register gate untimed when
+``scan_en`` is held at 1. From the commit that added ``flow/icg_views.py``, the writer and the
+check read the sequential views without that arc condition, and the low-power views were built
+and checked in the release clone on the same layout and sign-off run (run r25): SDC read back
+within 0.67 ps in both modes at every corner, abstract and pins, three timing views, and views
+against flat timing within -1.3 to +6.1 ps.
 
 Contents of 1.3
 ~~~~~~~~~~~~~~~
@@ -64,8 +69,9 @@ implementation:
   register file, not proved (run r23).
 - Clock insertion at SS is 58.6 ps longer than release 1.1's; the gated and free flops arrive
   together and the two clocks lie 5.5 ps apart.
-- Its hand-off SDC misses the read-back check by 0.07 ps in shift mode at SS, and its timing
-  views were not compared with flat timing (run r24).
+- A top level that times its netlist in shift mode with the kit's ICG views leaves the
+  registers behind the 84 register gates untimed; the hand-off brings ``icg_views.py`` for
+  that (Uzhhorod-BSC integration notes, section "Low-power implementation (release 1.3)").
 - Only sign-off's default DRC draw of 100 windows ran on its layout, and global route ends with
   8 gcell edges one track over the derated capacity, with detailed routing clean.
 

@@ -114,6 +114,7 @@ sign-off configuration is `signoff/bsc_lp.toml` with the locked `signoff/bsc_lp.
 | measurement time | `measurement_cycles x engines <= 64,000` | 26,934 x 2 = 53,868 | r23, bench |
 | size | about 48,000 instances | 41,154 cells and 22 macros at synthesis, 51,732 placed | r23, size |
 | DRC, LVS, routing | no marker | 0 router violations, lvs passes, drc clean on sign-off's draw | r23 |
+| hand-off | views checked as release 1.0's | SDC read back within 0.67 ps of sign-off in both modes at SS, TT and FF; timing views within -1.3 to +6.1 ps of flat timing | r25, `make lp-handoff lp-views` |
 
 Power on the workload at TT, split by `flow/power_split.py` from sign-off's instance powers.
 The logic part is the saving that does not depend on the SRAM model; the SRAM rows rest on the
@@ -136,9 +137,10 @@ fakeram's Liberty, whose clock-pin energy is charged on every edge it sees.
 Release 1.3 adds the low-power implementation. In a fresh clone of commit b8b1e2e, `make
 signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS with the release bars for `bsc`, `bsc_eco1`,
 `bsc_983` and `bsc_lp`, the own scripts passed on all four layouts, and the DEFs of releases
-1.0, 1.1 and the speed grade came out unchanged (run r24). Open: the low-power hand-off SDC
-misses its read-back check by 0.07 ps (shift, SS), and its views were not compared with flat
-timing.
+1.0, 1.1 and the speed grade came out unchanged (run r24). The low-power hand-off views were
+built and checked on that layout afterwards, once the hand-off SDC's writer and read-back check
+read the clock gates' sequential views as sign-off does (run r25: SDC read back within 0.67 ps,
+views within -1.3 to +6.1 ps of flat timing).
 
 Release 1.2 hands off both grades. In a fresh clone of commit d083974 with an empty build
 folder, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS with the release bars for
@@ -265,7 +267,7 @@ content of one of its inputs changes (hash stamps in `build/stamps/`), not its d
 | `make worst-paths` | worst paths by unit and port group at SS and FF with a sign-off run's parasitics |
 | `make ir` | the flow's static IR drop of the final layout, fed at the M7 pins and on the sign-off run's power when it is there, in `build/bsc/ir/` |
 | `make handoff` | GDS, DEF, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC that reads alone, pin order, the seven-metal script and the IR report, in `build/bsc/handoff/` |
-| `make check-handoff-sdc`, `make check-views`, `make integration-figures` | the hand-off SDC read back against the sign-off slacks, the timing views against flat timing, the integration figures |
+| `make check-handoff-sdc`, `make check-views`, `make integration-figures`, `make icg-views-bad` | the hand-off SDC read back against the sign-off slacks (with the ICG views of `flow/icg_views.py`), the timing views against flat timing, the integration figures, the ICG view script on three bad inputs |
 | `make picture` | `doc/bsc_layout.png`, scaled from the final stage's picture |
 | `make mutant-proofs`, `make mutant-proofs-bad` | equivalence proofs of the sign-off's surviving mutants with the RTL, and the two bad mutants that must fail |
 | `make eco-src`, `make eco` | release 1.1: the ECO patch applied to a copy of the sources, and the ECO on 1.0's routed database, in `build/eco1/` |
@@ -288,20 +290,19 @@ content of one of its inputs changes (hash stamps in `build/stamps/`), not its d
 | `make ci` | the landing check (the test command) |
 
 `build/` may be a link to a folder under `/var/cache`. The test command is `make ci`, which
-`.ci/run` calls. It runs the sign-off command's lock, design, bench and coverage checks, the
-flow through placement, the placed-design and floorplan checks, equivalence of the placed
-netlist with the RTL, the scan shift and after-reset simulations, and the early sign-off run
-on the placed DEF, then the design and bench checks of the ECO configuration on the patched
-copy, the speed grade's lock, design and bench checks, and last the low-power implementation's
-lock, design, bench and mutant checks, its flow through placement with the same placed and
-floorplan checks, its early sign-off run, equivalence of its placed netlist and its unit proofs.
-Release 1.0's mutants and the speed grade's mutants, flow, unit proofs and even-distance check
-run in `make signoff` only, since their RTL no longer changes. Every CI run starts in an emptied build folder
-(`/var/cache/bsc-ci`). Before the low-power work, a fresh clone with an empty `HOME` on 8
-threads took 23 min 21 s with a sign-off run beside it, about 19.5 min alone by its parts (run
-r21). The low-power checks took the place of the grade's mutants, flow, early run, equivalence
-and unit proofs, which cost about the same by their parts; the new set was not timed from a
-fresh clone before landing.
+`.ci/run` calls. After the platform and the patched copies, it runs two streams side by side.
+The first runs the sign-off command's lock, design, bench and coverage checks, the flow through
+placement, the placed-design and floorplan checks, equivalence of the placed netlist with the
+RTL, the scan shift and after-reset simulations, and the early sign-off run on the placed DEF,
+then the design and bench checks of the ECO configuration on the patched copy and the speed
+grade's lock, design and bench checks. The second runs the low-power implementation's lock,
+design, bench and mutant checks, its flow through placement with the same placed and floorplan
+checks, its early sign-off run, equivalence of its placed netlist, its unit proofs and the ICG
+view script's bad inputs; its log is printed after the first stream's. Release 1.0's mutants
+and the speed grade's mutants, flow, unit proofs and even-distance check run in `make signoff`
+only, since their RTL no longer changes. Every CI run starts in an emptied build folder
+(`/var/cache/bsc-ci`). A fresh clone of commit 50cfc99 with an empty `HOME` on 8 threads took
+15 min 22 s (run r25); the same checks one after another took about 25 minutes.
 
 The project needs the machine's `signoff` command, which is its sign-off; only SIGNOFF PASS
 is signed off. The synthesis, layout, simulation and equivalence tools, their versions and
