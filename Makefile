@@ -1028,7 +1028,7 @@ lp-drc-seeds:
 	  DRC_SEEDS="$(LP_DRC_SEEDS)"
 
 lp-drc-windows:
-	$(MAKE) --no-print-directory drc-windows DRC_DEF=$(LP_FINAL)/bsc.def DRC_RUNS="$(LP_DRC_RUNS)"
+	$(MAKE) --no-print-directory drc-windows DRC_DEF=$(patsubst $(ROOT)/%,%,$(LP_FINAL))/bsc.def DRC_RUNS="$(LP_DRC_RUNS)"
 
 # LOW-POWER SIGN-OFF
 # The sign-off command on this implementation's configuration, then the project's own scripts on
