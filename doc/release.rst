@@ -26,7 +26,7 @@ on all four layouts. The final DEFs of releases 1.0 and 1.1 and of the speed gra
 before, and the low-power layout as in run r23. The low-power hand-off SDC missed its read-back
 check there (shift mode, SS, hold +24.10 ps against sign-off's +21.02 ps, tolerance 3.0 ps):
 with the kit's ICG views the timer leaves every register behind a register gate untimed when
-``scan_en`` is held at 1. From the commit that added ``flow/icg_views.py``, the writer and the
+``scan_en`` is held at 1. From commit 8b0fd1c, which adds ``flow/icg_views.py``, the writer and the
 check read the sequential views without that arc condition, and the low-power views were built
 and checked in the release clone on the same layout and sign-off run (run r25): SDC read back
 within 0.67 ps in both modes at every corner, abstract and pins, three timing views, and views
@@ -72,8 +72,9 @@ implementation:
 - A top level that times its netlist in shift mode with the kit's ICG views leaves the
   registers behind the 84 register gates untimed; the hand-off brings ``icg_views.py`` for
   that (Uzhhorod-BSC integration notes, section "Low-power implementation (release 1.3)").
-- Only sign-off's default DRC draw of 100 windows ran on its layout, and global route ends with
-  8 gcell edges one track over the derated capacity, with detailed routing clean.
+- Sign-off's DRC draws (default and seeds 1 to 8) covered 286 of its 496 windows with no judged
+  marker; the other 210 are unchecked (run r25). Global route ends with 8 gcell edges one track
+  over the derated capacity, with detailed routing clean.
 
 
 Release 1.2

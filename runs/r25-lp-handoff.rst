@@ -1,5 +1,5 @@
-r25: Low-power hand-off views, and CI in two streams
-====================================================
+r25: Low-power hand-off views, CI in two streams, DRC draws
+===========================================================
 
 Hand-off SDC read-back
 ----------------------
@@ -83,3 +83,34 @@ both place at once. A fresh clone of 50cfc99 with an empty ``HOME``, ``.ci/run``
 ``/usr/bin/time``: 15 min 22 s, exit 0, both streams exit 0. In its first two minutes the
 last sessions of ``check-handoff-sdc-bad`` on main's build (the timer on 8 threads) ran beside
 it; nothing else ran on the machine.
+
+DRC draws on the low-power layout
+---------------------------------
+
+Run r23 ran only sign-off's default DRC draw (100 of the die's 496 windows) on the low-power
+layout. On main's build folder, whose final DEF is that of r23 and r24 (sha256
+64c8cffdf425ea72...), at commit e043204, ``make -j 4 lp-drc-seeds DRC_THREADS=3`` drew seeds 1 to 4 and then 5 to
+8, four side by side, 19.4 to 20.4 minutes a draw, and ``make lp-drc-windows`` counted the
+windows with r23's draw (``runs/excerpts/r25-drc-windows.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - judged markers
+     - windows not drawn before
+   * - default (run r23)
+     - 0
+     - 100
+   * - seeds 1 to 4
+     - 0
+     - 51, 34, 26, 22
+   * - seeds 5 to 8
+     - 0
+     - 25, 15, 4, 9
+   * - together
+     - 0
+     - 286 of 496 windows (57.7%)
+
+Each draw passed with no judged marker; 44,028 to 45,936 markers a draw lie in the rules that
+stock blocks break too and are not judged by sign-off. The other 210 windows were not checked.

@@ -23,4 +23,4 @@ r21,2026-12-24,d083974,release,43.8,0,3.6,14,0,,60503,release 1.2 from a fresh c
 r22,2026-12-24,7ac5a1f,power,,,,,,,,release 1.1's power split from its own layout: logic 20.43 mW (flops 11.97 tree 4.96 other 3.50) SRAM Liberty 54.40 mW (clock pin 50.89) stated 33.00 total 107.82 mW
 r23,2026-12-24,b8b1e2e,signoff,64.0,0,6.5,8,0,8088,51732,low-power implementation: SIGNOFF PASS of bsc_lp with 28 checks; 56.46 mW (logic 12.45 against 20.43); 106 gates duty equal to toggle rate; clocks 5.5 ps apart; IR 0.55%; mutants 27/30 19/20; unit proofs pass with the top in lockstep
 r24,2026-12-24,b8b1e2e,release,64.0,0,6.5,8,0,8088,51732,release 1.3 from a fresh clone: SIGNOFF PASS with the release bars for bsc (29) bsc_eco1 (30) bsc_983 (29) and bsc_lp (29); DEFs of 1.0 1.1 and the grade unchanged; own scripts pass; lp hand-off SDC read-back misses by 3.07 ps in shift SS (tolerance 3.0)
-r25,2026-12-24,50cfc99,handoff,64.0,0,6.5,,,,,low-power hand-off views from the release clone: SDC read back within 0.67 ps in both modes at SS TT FF once the writer and check read ICG views without the GCLK arc condition (shift SS hold +21.02 as sign-off; r24 +24.10); views within -1.3/+6.1 ps of flat timing; CI in two streams 15 min 22 s from a fresh clone
+r25,2026-12-24,50cfc99,handoff,64.0,0,6.5,,,,,low-power hand-off views from the release clone: SDC read back within 0.67 ps in both modes at SS TT FF once the writer and check read ICG views without the GCLK arc condition (shift SS hold +21.02 as sign-off; r24 +24.10); views within -1.3/+6.1 ps of flat timing; CI in two streams 15 min 22 s from a fresh clone; lp DRC draws default and seeds 1-8 cover 286 of 496 windows with no judged marker

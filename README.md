@@ -113,7 +113,7 @@ sign-off configuration is `signoff/bsc_lp.toml` with the locked `signoff/bsc_lp.
 | static IR drop | at most 3% per rail, 1.5 mW per SRAM | 0.55% VDD, 0.47% VSS (estimate) | r23, ir |
 | measurement time | `measurement_cycles x engines <= 64,000` | 26,934 x 2 = 53,868 | r23, bench |
 | size | about 48,000 instances | 41,154 cells and 22 macros at synthesis, 51,732 placed | r23, size |
-| DRC, LVS, routing | no marker | 0 router violations, lvs passes, drc clean on sign-off's draw | r23 |
+| DRC, LVS, routing | no marker | 0 router violations, lvs passes, drc clean on sign-off's draw; nine draws cover 286 of 496 windows, none judged | r23, r25 |
 | hand-off | views checked as release 1.0's | SDC read back within 0.67 ps of sign-off in both modes at SS, TT and FF; timing views within -1.3 to +6.1 ps of flat timing | r25, `make lp-handoff lp-views` |
 
 Power on the workload at TT, split by `flow/power_split.py` from sign-off's instance powers.
@@ -245,7 +245,8 @@ Open, and not checked or resting on an estimate:
 - Low-power implementation: its total power and IR drop rest on the fakeram model, whose
   clock-pin term the macro gates cut by 43.1 mW; only the logic part (12.45 mW) is independent
   of it. Clock insertion is about 60 ps longer than release 1.1's, which the top level must
-  balance (integration notes). Only sign-off's default DRC draw ran on its layout, global
+  balance (integration notes). Sign-off's DRC draws (default and seeds 1 to 8) covered 286
+  of its 496 windows with no judged marker, the others are unchecked (run r25); global
   route ends with 8 gcell edges one track over, and its gate-level runs take four times the
   speed grade's time in sign-off's simulator (run r23).
 - The ECO stage pairs registers by name. A change that renames a register, moves logic across
@@ -286,6 +287,7 @@ content of one of its inputs changes (hash stamps in `build/stamps/`), not its d
 | `make lp-units`, `make lp-units-bad` | the SRAM wrapper and every unit against release 1.1's at their ports, the top in lockstep, and the four variants that must be rejected |
 | `make lp-power-split`, `make power-split-1.1` | the power split of a sign-off run (logic part at most 15.0 mW for the low-power run) |
 | `make lp-gate-list`, `make lp-clock-insertion`, `make lp-macro-clock-bad` | every gate with its duty and toggle rate, insertion by clock and gate level, and the wrapper's macro clock check firing on macro gates tied open |
+| `make -j 4 lp-drc-seeds`, `make lp-drc-windows` | sign-off's DRC draws on the low-power layout (seeds in `LP_DRC_SEEDS`, 1 to 4 unless set) and the windows they cover with the sign-off run's draw |
 | `make lp-handoff`, `make lp-views`, `make lp-worst-paths`, `make lp-integration-figures`, `make lp-picture` | the low-power implementation's hand-off views, checked, its port groups, integration figures and picture |
 | `make ci` | the landing check (the test command) |
 
