@@ -69,7 +69,9 @@ transition (0 failed; limits -2 and +8 ps), and its bad views fail as they shoul
 budgets without reference pins and the missing figure, as it should. The same targets on
 main's build folder against run r23's sign-off run gave the same figures and the same SDC,
 Liberty, LEF, netlist and DEF files; the SPEF differs in its date line only, and the GDS and the
-IR report's command files differ too and were not compared further. Excerpts: ``runs/excerpts/r25-handoff-sdc.txt`` and ``runs/excerpts/r25-views.txt``.
+IR report's command files differ too and were not compared further. Release 1.1's hand-off SDC
+files of run r24, which hold no clock gate, read back with the new views in the release clone
+within 0.24 ps of sign-off in both modes at every corner (0 failed), as before. Excerpts: ``runs/excerpts/r25-handoff-sdc.txt`` and ``runs/excerpts/r25-views.txt``.
 
 CI time
 -------
