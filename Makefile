@@ -116,9 +116,17 @@ $(ORFS_RESULTS)/2_floorplan.odb: $(STAMP_DIR)/floorplan
 # PLACEMENT
 place: $(PLACE_DIR)/bsc.def
 
+# Spare cell groups go in after the timed global placement when SPARE_CELLS is set, which only
+# the low-power make does, so the other layouts keep their flow and their DEFs.
+SPARE_CELLS ?=
+ifneq ($(SPARE_CELLS),)
+export POST_GLOBAL_PLACE_TCL := $(ROOT)/flow/spare_cells.tcl
+endif
+
 $(STAMP_DIR)/place: $(ORFS_RESULTS)/2_floorplan.odb $(wildcard flow/scan_stitch.tcl) flow/first_place.tcl flow/release_fences.tcl flow/export_def.tcl \
-                    flow/read_placed.tcl flow/report_placed.tcl flow/save_image.tcl $(LAYOUT_INPUTS) FORCE
-	+$(call write_stamp,$(LAYOUT_SETTINGS),,$(PLACE_DIR)/bsc.def)
+                    flow/read_placed.tcl flow/report_placed.tcl flow/save_image.tcl $(if $(SPARE_CELLS),flow/spare_cells.tcl) \
+                    $(LAYOUT_INPUTS) FORCE
+	+$(call write_stamp,$(LAYOUT_SETTINGS)$(if $(SPARE_CELLS), spares),,$(PLACE_DIR)/bsc.def)
 
 $(PLACE_DIR)/bsc.def: $(STAMP_DIR)/place
 	rm -f $(ORFS_RESULTS)/3_*
@@ -314,9 +322,11 @@ mutant-proofs-bad:
 	grep "NOT PROVED" $(MUTANT_DIR)/5-unassumed/verdict.txt
 
 # Constraints, macros, supply pins and legality of the placed design.
+CHECK_PLACED_DEF ?= $(PLACE_DIR)/bsc.def
+
 check-placed:
 	mkdir -p $(CHECK_DIR)
-	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PLACE_DIR)/bsc.def SDC=$(SYNTH_SDC) \
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(CHECK_PLACED_DEF) SDC=$(SYNTH_SDC) \
 	  openroad -threads $(THREADS) -exit flow/check_placed.tcl > $(CHECK_DIR)/placed.log 2>&1 \
 	  || (grep -E "^(FAIL|placed check)" $(CHECK_DIR)/placed.log; tail -3 $(CHECK_DIR)/placed.log; exit 1)
 	grep -E "^(PASS|FAIL|placed check)" $(CHECK_DIR)/placed.log
@@ -330,6 +340,38 @@ check-placed-bad:
 	for check in sdc endpoints macros supply placement; do \
 	  grep -q "^FAIL $$check " $(CHECK_DIR)/placed_bad.log || { echo "check-placed-bad: no FAIL for $$check"; exit 1; }; \
 	done
+
+# A function flop clocked from a spare group's tie-low net must still fail the endpoint check.
+check-placed-tie-bad:
+	mkdir -p $(CHECK_DIR)
+	$(PYTHON) tests/placed_bad/plant.py --tie-clock --def $(PLACE_DIR)/bsc.def --sdc $(SYNTH_SDC) --out $(CHECK_DIR)/tie_clock \
+	  | tee $(CHECK_DIR)/tie_clock.txt
+	if PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(CHECK_DIR)/tie_clock/bsc.def SDC=$(SYNTH_SDC) \
+	  openroad -threads $(THREADS) -exit flow/check_placed.tcl > $(CHECK_DIR)/tie_clock.log 2>&1; then \
+	  echo "check-placed-tie-bad: a flop clocked from a tie net passed"; exit 1; fi
+	flop=$$(sed -n 's/^plant: \(.*\) clocked from .*/\1/p' $(CHECK_DIR)/tie_clock.txt); \
+	  grep "^FAIL endpoints" $(CHECK_DIR)/tie_clock.log | grep -qF "$$flop" \
+	  || { echo "check-placed-tie-bad: the failure does not name $$flop"; exit 1; }
+	grep "^FAIL endpoints" $(CHECK_DIR)/tie_clock.log | cut -c1-240
+
+# SPARE CELLS
+# The spare groups of the placed and of the final database: mix, ties, open outputs, marks,
+# one group in every channel fence and the distance from every function cell to each kind.
+SPARE_DIR       = $(BUILD)/bsc/spares
+SPARE_DB_placed = $(ORFS_RESULTS)/3_place.odb
+SPARE_DB_final  = $(ORFS_RESULTS)/6_final.odb
+
+.PHONY: spare-check-placed spare-check-final spare-check-bad check-placed-tie-bad
+
+spare-check-placed spare-check-final: spare-check-%:
+	mkdir -p $(SPARE_DIR)
+	DB=$(SPARE_DB_$*) LIST=$(SPARE_DIR)/$*.list $(layout_session) flow/spare_list.tcl > $(SPARE_DIR)/$*_list.log 2>&1 \
+	  || { tail -5 $(SPARE_DIR)/$*_list.log; exit 1; }
+	$(PYTHON) flow/check_spares.py --list $(SPARE_DIR)/$*.list --fences $(FLOORPLAN_DIR)/macros.tcl --out $(SPARE_DIR)/$*.txt
+	sed -n '1,/^$$/p' $(SPARE_DIR)/$*.txt
+
+spare-check-bad:
+	sh tests/spares_bad/run.sh $(PYTHON) $(SPARE_DB_placed) $(FLOORPLAN_DIR)/macros.tcl $(SPARE_DIR)/bad "$(layout_session)"
 
 # DRC SAMPLES
 # Sign-off's DRC runs on a sample of the die's windows. Each seed draws another sample of the
@@ -401,8 +443,10 @@ ci-base:
 # of the first stream's platform and patched copy.
 ci-lp:
 	signoff run signoff/bsc_lp.toml --only $(CI_LP_CHECKS) --out $(BUILD)/signoff_ci_lp -j $(THREADS)
-	+$(LP_MAKE) place check-placed
+	+$(LP_MAKE) place check-placed check-placed-tie-bad
 	$(PYTHON) flow/check_floorplan.py --def $(LP_PLACE)/bsc.def --chains $(LP_PLACE)/scan_chains.txt
+	sh tests/floorplan_bad/spare_flop.sh $(PYTHON) $(LP_PLACE)/bsc.def $(LP_PLACE)/scan_chains.txt $(LP_DIR)/spare_flop_bad
+	+$(LP_MAKE) spare-check-placed spare-check-bad
 	signoff run signoff/bsc_lp.toml --early $(LP_PLACE)/bsc.def --out $(BUILD)/signoff_ci_lp_early -j $(THREADS)
 	+$(LP_MAKE) equiv
 	$(LP_UNITS)
@@ -1010,7 +1054,7 @@ $(LP_SRC)/.done: $(STAMP_DIR)/$(LP_NAME)-src
 
 # Any target of the flow above on this implementation: make lp-place, lp-final, lp-scan-flush and so on.
 LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_DIR) RTL_FILES="$(LP_RTL_FILES)" \
-  IR_LIMITS=signoff/bsc_lp.limits.toml SIM_CELL_MODELS=$(ROOT)/lp/icg_model.v EQUIV_REF_GROUPS=SEQ
+  IR_LIMITS=signoff/bsc_lp.limits.toml SIM_CELL_MODELS=$(ROOT)/lp/icg_model.v EQUIV_REF_GROUPS=SEQ SPARE_CELLS=1
 
 lp-%: lp-src platform
 	+$(LP_MAKE) $*
@@ -1034,7 +1078,8 @@ lp-drc-windows:
 # The sign-off command on this implementation's configuration, then the project's own scripts on
 # its final netlist and layout: scan flush with the register gates opened by scan_en, four-state
 # check, equivalence with its RTL, grid, layers, SLVT share, the floorplan and scan check, the
-# abstract's pins against release 1.1's, the power split and the gate list.
+# placed-design check, the spare check on the placed and final databases, the abstract's pins
+# against release 1.1's, the power split and the gate list.
 LP_SIGNOFF_OUT ?= $(BUILD)/signoff/bsc_lp
 LP_LOGIC_MW    ?= 15.0
 
@@ -1054,6 +1099,10 @@ lp-checks: lp-final
 	+$(LP_MAKE) checks
 	$(PYTHON) flow/check_floorplan.py --def $(LP_FINAL)/bsc.def --chains $(LP_PLACE)/scan_chains.txt
 	sh tests/floorplan_bad/macro_gate.sh $(PYTHON) $(LP_FINAL)/bsc.def $(LP_PLACE)/scan_chains.txt $(LP_DIR)/floorplan_bad
+	sh tests/floorplan_bad/spare_flop.sh $(PYTHON) $(LP_FINAL)/bsc.def $(LP_PLACE)/scan_chains.txt $(LP_DIR)/spare_flop_bad
+	+$(LP_MAKE) check-placed check-placed-tie-bad
+	+$(LP_MAKE) check-placed CHECK_PLACED_DEF=$(LP_FINAL)/bsc.def
+	+$(LP_MAKE) spare-check-placed spare-check-final spare-check-bad
 	$(MAKE) --no-print-directory lp-lef-pins lp-lef-pins-bad
 	$(MAKE) --no-print-directory lp-power-split lp-power-split-bad lp-gate-list lp-gate-list-bad
 	$(MAKE) --no-print-directory lp-clock-insertion lp-clock-insertion-bad lp-macro-clock-bad

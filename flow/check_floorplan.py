@@ -22,6 +22,7 @@ FILL = re.compile(r"^(FILLER|DECAP)")
 THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
+SPARE = re.compile(r"^spare_(\d+)_")
 UPRIGHT = ("N", "FN")               # R0 and MY
 
 
@@ -484,9 +485,13 @@ def check_layers(design, lef):
 
 def check_slvt(design, lef):
     counts = {}
-    for component in design["components"].values():
+    spares = 0
+    for name, component in design["components"].items():
         master = component["master"]
         if lef["macros"][master]["class"] == "BLOCK" or PHYSICAL.match(master):
+            continue
+        if SPARE.match(name):
+            spares += 1
             continue
         match = FLAVOUR.search(master)
         flavour = match.group(1) if match else "other"
@@ -496,7 +501,7 @@ def check_slvt(design, lef):
         raise InputError("no standard cells in the DEF")
     share = 100.0 * counts.get("SL", 0) / total
     mix = ", ".join(f"{flavour} {count}" for flavour, count in sorted(counts.items()))
-    return share <= MAX_SLVT, f"{share:.1f}% of {total} cells (at most {MAX_SLVT:.0f}%; {mix})"
+    return share <= MAX_SLVT, f"{share:.1f}% of {total} cells (at most {MAX_SLVT:.0f}%; {mix}; {spares} spares apart)"
 
 
 def read_chains(path):
@@ -512,9 +517,23 @@ def read_chains(path):
     return chains
 
 
+# A spare cell counts as tied only while every input sits on its own group's tie-low net.
+def tied_spare(design, netlist, name):
+    match = SPARE.match(name)
+    if not match:
+        return False
+    tie = (f"spare_{match.group(1)}_tielo", "L")
+    for pin in netlist.inputs(name):
+        net = netlist.net_of.get((name, pin))
+        if not net or netlist.driver(net) != tie or any(instance == "PIN" for instance, _ in design["nets"][net]):
+            return False
+    return True
+
+
 def check_chains(design, netlist, path):
-    scan_flops = sorted(name for name, component in design["components"].items()
-                        if component["master"].startswith("SDFH"))
+    flops = sorted(name for name, component in design["components"].items() if component["master"].startswith("SDFH"))
+    spares = [name for name in flops if tied_spare(design, netlist, name)]
+    scan_flops = sorted(set(flops) - set(spares))
     stitched = [name for name in scan_flops
                 if netlist.net_of.get((name, "SI")) != netlist.net_of.get((name, "D"))]
     if not os.path.exists(path):
@@ -553,8 +572,9 @@ def check_chains(design, netlist, path):
     problems += check_scan_enable(design, netlist, scan_flops)
 
     lengths = "/".join(str(len(chains.get(chain, []))) for chain in range(CHAINS))
-    return not problems, f"{len(chains)} chains of {lengths} flops" + (": " + "; ".join(problems) if problems else
-                                                                        ", each on one clock, linked as listed")
+    aside = f", {len(spares)} tied spare flops set aside"
+    return not problems, f"{len(chains)} chains of {lengths} flops{aside}" + (": " + "; ".join(problems) if problems else
+                                                                               ", each on one clock, linked as listed")
 
 
 # Each flop's line says whether its value arrives inverted at the next SI or at scan_out: the

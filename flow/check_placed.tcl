@@ -41,9 +41,38 @@ verdict sdc $problems [file tail $::env(SDC)] "read with no warning"
 # ENDPOINTS
 # The reset pins are bounded by set_max_delay alone, which check_setup still lists as
 # unconstrained, so a listed endpoint passes when its worst path is such a path delay.
+# A spare cell is set aside only while every input sits on its own group's tie-low net.
+proc tied_spare {name} {
+  if {![regexp {^spare_([0-9]+)_} $name -> group]} {
+    return 0
+  }
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [[$other getInst] getName]
+      }
+    }
+    if {$driver ne "spare_${group}_tielo" || [llength [$net getBTerms]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set output [captured {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}]
 set problems {}
 set bounded {}
+set spares [dict create]
 set section ""
 foreach line [split $output "\n"] {
   if {[regexp {^Warning: There (?:are|is) \d+ (.*?)\.?$} $line -> section]} {
@@ -51,6 +80,10 @@ foreach line [split $output "\n"] {
   }
   set item [string trim $line]
   if {$item eq ""} {
+    continue
+  }
+  if {[string first / $item] > 0 && [tied_spare [string range $item 0 [expr {[string last / $item] - 1}]]]} {
+    dict incr spares [string range $item 0 [expr {[string last / $item] - 1}]]
     continue
   }
   if {[string match "unconstrained endpoint*" $section]} {
@@ -69,7 +102,8 @@ foreach line [split $output "\n"] {
     lappend problems $item
   }
 }
-verdict endpoints $problems "check_setup" "every endpoint constrained, [llength $bounded] of them by set_max_delay alone"
+verdict endpoints $problems "check_setup, [dict size $spares] tied spare cells set aside" \
+  "every endpoint constrained, [llength $bounded] of them by set_max_delay alone"
 
 # MACROS
 set block [ord::get_db_block]

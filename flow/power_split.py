@@ -127,7 +127,9 @@ def main():
                 parts["macro other"] += total - clock - leakage
                 counts["macro clock pin"] += 1
                 continue
-            if GATE.match(cell):
+            if inst.startswith("spare_"):
+                key = "spare cells"
+            elif GATE.match(cell):
                 key = "clock gates"
             elif FLOP.match(cell):
                 key = "flops"
@@ -146,7 +148,7 @@ def main():
 
     macros = counts["macro clock pin"]
     parts["SRAM stated"] = macros * stated_mw
-    logic = sum(parts[k] for k in ("flops", "clock gates", "clock tree", "other logic"))
+    logic = sum(parts[k] for k in ("flops", "clock gates", "clock tree", "other logic", "spare cells"))
     liberty = sum(parts[k] for k in ("macro clock pin", "macro leakage", "macro other"))
     total = logic + liberty + parts["SRAM stated"]
     if abs(total - power_mw) > 0.05:
@@ -162,6 +164,7 @@ def main():
     row("clock gates", "clock gates", n=counts["clock gates"])
     row("clock tree", "clock tree", n=counts["clock tree"])
     row("other logic", "other logic", n=counts["other logic"])
+    row("spare cells, tie cells included", "spare cells", n=counts["spare cells"])
     row("logic (all but the SRAMs)", value=logic)
     row("SRAMs, Liberty: clock pin", "macro clock pin", n=macros)
     row("SRAMs, Liberty: leakage", "macro leakage")

@@ -105,9 +105,16 @@ puts "\nAREA"
 report_design_area
 set counts [dict create L 0 R 0 SL 0 other 0]
 set total 0
+set spares 0
+set spare_area 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight]}]
+    continue
+  }
   if {![regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
     set flavour other
   }
@@ -119,3 +126,5 @@ foreach flavour {L R SL other} {
     [expr {100.0 * [dict get $counts $flavour] / $total}]]
 }
 puts "cells total $total"
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+puts [format "cells spare %d, %.1f um2, apart from the counts above" $spares [expr {$spare_area / double($dbu * $dbu)}]]

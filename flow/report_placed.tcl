@@ -21,9 +21,16 @@ puts "\nAREA"
 report_design_area
 set counts [dict create L 0 R 0 SL 0 other 0]
 set total 0
+set spares 0
+set spare_area 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match TAPCELL* $master] || [[$inst getMaster] getType] eq "BLOCK"} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    set spare_area [expr {$spare_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
     continue
   }
   if {![regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour]} {
@@ -37,3 +44,5 @@ foreach flavour {L R SL other} {
     [expr {100.0 * [dict get $counts $flavour] / $total}]]
 }
 puts "cells total $total"
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+puts [format "cells spare %d, %.1f um2, apart from the counts above" $spares [expr {$spare_area / double($dbu * $dbu)}]]

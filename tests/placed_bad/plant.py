@@ -50,14 +50,34 @@ def plant_sdc(text, path):
     return text + "\nset_false_path -from [get_ports no_such_port]\n"
 
 
+def plant_tie_clock(text, path):
+    # A function scan flop takes its clock from a spare group's tie-low net, as a fix that reused
+    # a spare's net by mistake would leave it.
+    tie = re.search(r"^(\s*-\s+spare_\d+_lo\b)", text, re.M)
+    name = re.search(r"^\s*-\s+((?!spare_)\S+)\s+SDFH\w+\s", text, re.M)
+    pin = name and f"( {name.group(1)} CLK )"
+    if not tie or not name or text.count(" " + pin) != 1:
+        sys.exit(f"plant: no spare tie-low net or no function scan flop with one clock pin in {path}")
+    text = text.replace(" " + pin, "", 1)
+    text = text.replace(tie.group(1), tie.group(1) + " " + pin, 1)
+    print(f"plant: {name.group(1)} clocked from {tie.group(1).split()[-1]}")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description="Plant faults into copies of the placed DEF and the constraints.")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--out", required=True, help="folder for bsc.def and bsc.sdc")
+    parser.add_argument("--tie-clock", action="store_true",
+                        help="plant only a function flop clocked from a spare tie-low net, and keep the SDC")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
+    if args.tie_clock:
+        with open(os.path.join(args.out, "bsc.def"), "w") as out:
+            out.write(plant_tie_clock(open(args.def_path).read(), args.def_path))
+        return
     with open(os.path.join(args.out, "bsc.def"), "w") as out:
         out.write(plant_def(open(args.def_path).read(), args.def_path))
     with open(os.path.join(args.out, "bsc.sdc"), "w") as out:
