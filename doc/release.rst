@@ -1,6 +1,88 @@
 Uzhhorod-BSC releases
 =====================
 
+Open items
+----------
+
+These items are open for the implementations that are handed off. Each is either not checked
+or rests on an estimate.
+
+- DRC: sign-off's deck runs on a sample of 100 of the die's 496 windows. The default draw and
+  seeds 1 to 12 covered 308 windows together on release 1.0's layout, all clean (run r15;
+  236 with seeds 1 to 4 in run r10), and 312 on the ECO layout, all clean (run r18). Of the
+  205 windows that hold an ECO cell, a removed cell or a rerouted net, 163 were drawn and 42
+  were not, two of them with ECO cells (``runs/excerpts/r18-drc-windows.txt``). The windows
+  that no draw reached were not checked, and the last draws added only 4 to 8 new windows
+  each.
+- The SRAM macro has a typical-only Liberty view with a 10% derate at every corner, so every
+  path through it is an estimate. Its power is only its Liberty power and the stated 1.5 mW,
+  so the power and the IR drop are estimates too.
+- The IR figure holds only when the top level ties every one of the 26 M7 straps of each
+  rail to its grid along the strap (run r09). The IR report of the hand-off lists them.
+- Glitch power is left out, because the activity comes from a simulation without cell delays.
+- Equivalence: sign-off's rtl check rests 383 of its 33,711 compare points
+  (``u_detect.square``) on 20,000 random cycles. The project's own equivalence check of the
+  final netlist with the RTL (``make equiv``, inside ``make signoff`` of release run r11,
+  tool log in ``tools/logs/r11-eqcheck.txt``) is a checked proof (EQUIVALENT)
+  over the 126 compared outputs and the 1,650 macro pins, with registers free, ``scan_en``
+  held at 0 and ``scan_out`` left out. It compares at the ports and macro pins, not register
+  by register, so the ``u_detect.square`` registers are proven only as far as a port or a
+  macro sees them. The same holds for the ECO netlist against the changed RTL (``make
+  eco-checks``, runs r16 and r17, tool log in ``tools/logs/r16-eqcheck.txt``).
+- Surviving mutants: sign-off's draw leaves three (survivors 1, 5 and 107), which no bench run
+  within the interface can catch. ``make mutant-proofs`` proves survivors 1 and 5 equal to the
+  RTL at every port and macro pin, in the clock and reset environment of the plan (control
+  clock divided by 2, resets of 16 core cycles or more, power-up at 0, ``scan_en`` at 0), by a
+  bounded search and an induction, and two bad mutants fail it (run r13). Survivor 107 (bank
+  7's ``rd_pending`` resets to 1) is not proven. The induction over 12 cycles had not ended
+  after 4 hours, over 4 cycles it left 749 signal bits unproven (the lanes' write data, the
+  control read data, the detector's powers), and ABC's pdr, signal correspondence and dprove
+  gave no answer (run r13). It rests on the argument of run r03 alone, and ``make
+  mutant-proofs``, which includes it, does not pass. The ECO configuration's draw leaves the
+  same three, the third numbered 108 there (run r16). ``make mutant-proofs`` runs on release
+  1.0's RTL only.
+- Global route ends with 7 gcell edges one track over the derated capacity, all with free
+  tracks, and detailed routing is clean. They lie on the gcell column of one M5 strap pair
+  under bank 12, where the strap's via stacks take horizontal tracks and the write gates of
+  banks 12 to 15 crowd. No placement or grid change tried in runs r07 and r12 removed them
+  without giving up setup (the nearest, an 8.1 um M5 pitch, left 2 edges for 12.9 ps of
+  setup), so the aim of no edge over capacity is not reached. The ECO's cells lie next to that
+  column, and its incremental global route also rerouted 201 nets whose pins did not change,
+  so sign-off counts 2,781 nets rerouted by the ECO (run r17).
+- ``ctrl_irq`` is compared with the reset rule at every edge in the control reset and
+  both-reset cases that run r18 sets up. A core reset alone with an interrupt enabled is only
+  checked where a run happens to have one enabled. The interrupt sweeps raised sign-off's bench
+  time from 7.0 s to 12.8 s for release 1.0 and from 10.0 s to 14.3 s for release 1.1.
+- The ECO stage pairs registers by name. A change that renames a register, moves logic across
+  a register, or changes a port or a macro pin stops the stage rather than being patched.
+- Speed grade: sign-off's draw leaves five survivors, listed in ``tb/pending`` with their
+  reasons. Survivors 1, 5 and 108 are those of releases 1.0 and 1.1 in files that the grade
+  leaves unchanged. Survivors 21 (noise floor bit 11 stuck at 0 in the low half of the
+  threshold product) and 92 (the high half loaded in every cycle) are in the grade's new logic.
+  The locked bench cannot be given a better test for them, since 92 differs at the detector's
+  ports and the unit proof of 21 gave no answer in 900 s (run r20).
+- Speed grade: global route ends with 14 gcell edges one track over the derated capacity
+  (release 1.0: 7), and detailed routing is clean. After routing, ``ctrl_clk``'s mean
+  insertion at SS is 46.5 ps later than ``core_clk``'s, because the tree's balancing stage
+  works on placement estimates. The crossings pass at every corner (run r20).
+- Speed grade: only sign-off's own DRC draw of 100 windows ran on its layout.
+- Low-power implementation: sign-off's draw leaves four survivors (run r23), listed in
+  ``tb/pending``. They are 0 (TRP 14's best beam bit 0 stuck, no bench run gives TRP 14 an odd
+  beam), 6 and 107 (those of release 1.0), and 16 (the settings gate's clock inverted,
+  explained by reading the unit, not proved).
+- Low-power implementation: the top is compared with release 1.1's in lockstep, not proved,
+  because the equivalence check passes no clock tick through the reset synchronizers. Every
+  unit below it is proved. The random stimulus never completes a report, so the report
+  handshake with a full FIFO rests on the report unit's proof (run r23).
+- Low-power implementation: its total power and IR drop rest on the fakeram model, whose
+  clock-pin term the macro gates cut by 43.1 mW. Only the logic part (12.45 mW) is independent
+  of it. Clock insertion is about 60 ps longer than release 1.1's, which the top level must
+  balance (Uzhhorod-BSC integration notes, section "Low-power implementation (release 1.3)").
+  Sign-off's DRC draws (default and seeds 1 to 8) covered 286 of its 496 windows with no
+  judged marker, and the others are unchecked (run r25). Global route ends with 8 gcell edges
+  one track over, and its gate-level runs take four times the speed grade's time in sign-off's
+  simulator (run r23).
+
 Release 1.3
 -----------
 
@@ -12,9 +94,14 @@ the same pins, registers and cycle rules (Uzhhorod-BSC plan, section "Low-power 
 The low-power RTL is release 1.1's with ``lp/lp.patch``, applied after ``eco/eco1.patch`` to a
 copy under ``build/lp/src``. It adds ``bsc_clock_gate`` around the kit's integrated clock gate,
 84 register gates over 5,913 flops and 22 macro gates, each opened by the chip enable that
-drives its macro's ``ce_in``. Groups whose enable comes from a port in the same cycle keep
-their mux. ``rtl/``, ``tb/``, ``model/``, ``tests/cases/`` and ``eco/eco1.patch`` are
-unchanged, and releases 1.0, 1.1 and 1.2 build as before. ``make signoff`` builds and signs off
+drives its macro's ``ce_in``. The register gates hold the SRAM wrappers' input and output
+registers, the report FIFO words and results, the register file's configuration, and the
+tracker's best-beam table with its update and window registers. Groups whose enable comes from
+a port in the same cycle keep their mux. The layout comes from release 1.0's floorplan, grid
+and clock scripts (run r23, ``doc/bsc_lp_layout.png``), and the sign-off configuration
+``signoff/bsc_lp.toml`` has the locked limits ``signoff/bsc_lp.limits.toml``. ``rtl/``,
+``tb/``, ``model/``, ``tests/cases/`` and ``eco/eco1.patch`` are unchanged, and releases 1.0,
+1.1 and 1.2 build as before. ``make signoff`` builds and signs off
 all four designs: 1.0 with ``signoff/bsc.toml``, 1.1 with ``signoff/bsc_eco1.toml``, the speed
 grade with ``signoff/bsc_983.toml`` and the low-power implementation with
 ``signoff/bsc_lp.toml``.
@@ -45,12 +132,149 @@ low-power abstract has release 1.1's pins.
 Figures of the low-power implementation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the release run r24 and run r23, on the low-power layout: SIGNOFF PASS with the release
-bars (29 checks), setup +64.0 ps at SS, hold +6.5 ps at FF, 56.46 mW on the workload at TT
-(logic 12.45 mW, SRAMs 44.0 mW as modelled), IR drop 0.55% / 0.47%, SLVT 4.2% of 51,732 cells,
-measurement 26,934 x 2 = 53,868 cycles, mutants 27 of 30 and 19 of 20, 106 gates with toggle
-rate equal to enable duty, the two clocks' flops 5.5 ps apart at SS. The full table is in the
-README.
+The release run r24 gave SIGNOFF PASS with the release bars (29 checks) on the low-power
+layout, whose final DEF is that of run r23. Sign-off's mutant draws caught 27 of 30 and 19 of
+20 (run r23). The targets, from run r23 unless a row names another run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - measured
+     - source
+   * - core clock
+     - 860.16 MHz, setup at SS, hold at SS and FF
+     - setup +64.0 ps at SS, hold +6.5 ps (worst, FF), clock gating checks in both modes
+     - slack
+   * - control clock
+     - 430.08 MHz, divided and synchronous
+     - timed as a generated clock, no exception
+     - sdc
+   * - uncertainty
+     - 35 ps setup, 8 ps hold
+     - 35 / 8 ps, 55 / 28 ps between the clocks
+     - sdc
+   * - ``s_*`` budget 465 ps
+     - setup at SS, hold at FF
+     - inputs +162.9 / +27.9 ps, ``s_ready`` +397.7 / +102.9 ps
+     - worst paths
+   * - ``rpt_*`` budget 580 ps
+     - setup at SS, hold at FF
+     - ``rpt_ready`` +214.5 / +23.9 ps, outputs +277.0 / +47.4 ps
+     - worst paths
+   * - ``beam_*`` budget 630 ps
+     - setup at SS, hold at FF
+     - ``beam_ready`` +207.6 / +27.1 ps, outputs +201.7 / +69.4 ps
+     - worst paths
+   * - ``ctrl_*`` budget 1,050 ps
+     - setup at SS, hold at FF
+     - inputs +898.4 / +6.5 ps, outputs +948.4 / +57.4 ps
+     - worst paths
+   * - modes
+     - functional and scan shift at 100 MHz
+     - both timed at SS, TT and FF
+     - slack
+   * - starting utilization
+     - 52%
+     - 52.8% routed by sign-off's cell area (8,088 um2 and the macros), within the floorplan
+       check's 50 to 56%
+     - sign-off figures, floorplan check (runs r23 and r24)
+   * - total power
+     - ``power_mw`` at most 65.0 mW on the workload at TT
+     - 56.46 mW, of which 44.0 mW rest on the SRAM model (estimate)
+     - power, goals
+   * - logic power
+     - all but the 22 macros at most 15.0 mW
+     - 12.45 mW (release 1.1: 20.43 mW, run r22)
+     - ``make lp-power-split``
+   * - gates
+     - each gate's clock toggles as its enable's duty
+     - 106 gates, rate equal to duty to the fourth decimal
+     - ``make lp-gate-list``
+   * - clock insertion
+     - the two clocks' flops within 15 ps at SS after routing
+     - ``core_clk`` 295.2 ps, ``ctrl_clk`` 300.7 ps, 5.5 ps apart; gated flops 295.8 ps, free
+       294.4 ps
+     - ``make lp-clock-insertion``
+   * - function
+     - release 1.1's at every port, cycle for cycle
+     - every unit proved against 1.1's, the top compared in lockstep; bench 12 of 12 on RTL
+       and netlists
+     - ``make lp-units``, bench, gatesim
+   * - outline and pins
+     - release 1.1's
+     - 305.10 x 152.55 um = 46,543 um2; abstract pins equal to release 1.1's in name, order,
+       layer and shape
+     - ``make lp-lef-pins``
+   * - SLVT share
+     - at most 28% of cells
+     - 4.2% of 51,732
+     - ``make lp-checks``
+   * - layers and grid
+     - nothing above M7; M7 at most 25%, M6 at most 15% of tracks
+     - M1 to M7 only, grid as release 1.0's
+     - ``make lp-checks``
+   * - static IR drop
+     - at most 3% per rail, 1.5 mW per SRAM
+     - 0.55% VDD, 0.47% VSS (estimate)
+     - ir
+   * - measurement time
+     - ``measurement_cycles x engines <= 64,000``
+     - 26,934 x 2 = 53,868
+     - bench
+   * - size
+     - about 48,000 instances
+     - 41,154 cells and 22 macros at synthesis, 51,732 placed
+     - size
+   * - DRC, LVS, routing
+     - no marker
+     - 0 router violations, lvs passes, drc clean on sign-off's draw; nine draws cover 286 of
+       496 windows, none judged
+     - runs r23 and r25
+   * - hand-off
+     - views checked as release 1.0's
+     - SDC read back within 0.67 ps of sign-off in both modes at SS, TT and FF; timing views
+       within -1.3 to +6.1 ps of flat timing
+     - run r25, ``make lp-handoff lp-views``
+
+The power on the workload at TT is split by ``flow/power_split.py`` from sign-off's instance
+powers. The logic part is the saving that does not depend on the SRAM model. The SRAM rows rest
+on the fakeram's Liberty, whose clock-pin energy is charged on every edge that the macro sees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - release 1.1 (run r22), mW
+     - release 1.3 (run r23), mW
+   * - flops (10,663)
+     - 11.97
+     - 6.09
+   * - clock gates (106)
+     - 0.00
+     - 0.10
+   * - clock tree
+     - 4.96
+     - 2.88
+   * - other logic
+     - 3.50
+     - 3.37
+   * - logic, all but the SRAMs
+     - 20.43
+     - 12.45
+   * - SRAMs, Liberty clock pin (estimate)
+     - 50.89
+     - 7.79
+   * - SRAMs, Liberty leakage and other pins (estimate)
+     - 3.51
+     - 3.23
+   * - SRAMs, stated 1.5 mW each (estimate)
+     - 33.00
+     - 33.00
+   * - total
+     - 107.82
+     - 56.46
 
 Known limits of 1.3
 ~~~~~~~~~~~~~~~~~~~
@@ -93,14 +317,19 @@ its read-to-write distance stays odd, and ``rpt_ready`` reaches only flop select
 takes 26,962 cycles against 26,934. ``rtl/``, ``tb/``, ``model/``, ``tests/cases/`` and
 ``eco/eco1.patch`` are unchanged, and releases 1.0 and 1.1 build as before. ``make signoff``
 builds and signs off all three designs: 1.0 with ``signoff/bsc.toml``, 1.1 with
-``signoff/bsc_eco1.toml`` and the grade with ``signoff/bsc_983.toml``.
+``signoff/bsc_eco1.toml`` and the grade with ``signoff/bsc_983.toml``, whose locked limits are
+in ``signoff/bsc_983.limits.toml``. The grade's layout (run r20, ``doc/bsc_983_layout.png``)
+comes from release 1.0's floorplan, grid and clock scripts unchanged. The trial that chose the
+grade's RTL changes is run r19.
 
 Release 1.2 was built in a fresh clone with an empty build folder and signed off from commit
 d083974 (run r21): ``make signoff SIGNOFF_FLAGS=--release`` gave SIGNOFF PASS with the release
-bars for ``bsc``, ``bsc_eco1`` and ``bsc_983``, and the project's own scripts passed on all three
-layouts. Release 1.0's final DEF came out equal to that of runs r10 to r18 (sha256
-6007f70020725177...), and release 1.1's to that of runs r16 to r18 (sha256 28451dbe54f28a57...).
-The release is the commit that adds these notes and the run record r21.
+bars for ``bsc`` (29 checks), ``bsc_eco1`` (30 checks) and ``bsc_983`` (29 checks), and the
+project's own scripts passed on all three layouts. Release 1.0's final DEF came out equal to
+that of runs r10 to r18 (sha256 6007f70020725177...), release 1.1's to that of runs r16 to r18
+(sha256 28451dbe54f28a57...), and the grade's to that of run r20. The hand-off views of release
+1.1 and of the grade were built and checked in that clone. The release is the commit that adds
+these notes and the run record r21.
 
 Contents of 1.2
 ~~~~~~~~~~~~~~~
@@ -131,8 +360,6 @@ From the release run r21, on the grade's layout:
      - +43.8 ps, ``beam_ready`` into ``u_sched.link_late``
    * - hold slack, worst (func, FF)
      - +3.6 ps, ``ctrl_wdata[3]`` into ``u_ctrl_axi``
-   * - port groups, setup at SS
-     - ``s_*`` inputs +107.9 ps, ``rpt_ready`` +129.4 ps, ``beam_ready`` +43.8 ps, ``ctrl_*`` inputs +604.8 ps (run r20)
    * - measurement cycles
      - 26,962 (x 2 engines = 53,924, limit 64,000)
    * - cells at synthesis, routed
@@ -151,6 +378,79 @@ From the release run r21, on the grade's layout:
      - 27 of 30 and 18 of 20, five survivors listed in ``tb/pending``
    * - wall time, fresh clone
      - 97 min 22 s for ``make signoff`` of all three designs with the own scripts
+
+Targets of the speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From run r20 on the grade's layout, whose final DEF the release run r21 rebuilt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - measured
+     - source
+   * - core clock
+     - 983.04 MHz, setup at SS, hold at SS and FF
+     - setup +43.8 ps at SS, hold +3.6 ps (worst, FF)
+     - slack
+   * - control clock
+     - 491.52 MHz, divided and synchronous
+     - timed as a generated clock, no exception
+     - sdc
+   * - uncertainty
+     - 35 ps setup, 8 ps hold
+     - 35 / 8 ps, 55 / 28 ps between the clocks
+     - sdc
+   * - ``s_*`` budget 465 ps
+     - setup at SS, hold at FF
+     - inputs +107.9 / +25.7 ps, ``s_ready`` +241.2 / +111.6 ps
+     - worst paths
+   * - ``rpt_*`` budget 580 ps
+     - setup at SS, hold at FF
+     - ``rpt_ready`` +129.4 / +34.2 ps, outputs +146.9 / +53.5 ps
+     - worst paths
+   * - ``beam_*`` budget 630 ps
+     - setup at SS, hold at FF
+     - ``beam_ready`` +43.8 / +47.6 ps, outputs +132.4 / +57.6 ps
+     - worst paths
+   * - ``ctrl_*`` budget 1,050 ps
+     - setup at SS, hold at FF
+     - inputs +604.8 / +3.6 ps, outputs +705.8 / +55.3 ps
+     - worst paths
+   * - outline and pins
+     - release 1.1's
+     - 305.10 x 152.55 um; abstract pins equal to release 1.1's in name, order, layer and shape
+     - ``make g983-lef-pins``
+   * - SLVT share
+     - at most 28% of cells
+     - 4.4%
+     - ``make g983-checks``
+   * - layers
+     - nothing above M7
+     - DEF and GDS on M1 to M7 only
+     - ``make g983-checks``
+   * - power grid
+     - M7 at most 25%, M6 at most 15% of tracks
+     - M7 9.5%, M6 9.0%
+     - ``make g983-checks``
+   * - static IR drop
+     - at most 3% per rail, 1.72 mW per SRAM
+     - 1.40% VDD, 1.38% VSS, 125.5 mW (estimate)
+     - ir, power
+   * - measurement time
+     - ``measurement_cycles x engines <= 64,000``
+     - 26,962 x 2 = 53,924
+     - bench
+   * - size
+     - about 48,000 instances
+     - 51,289 cells and 22 macros at synthesis
+     - size
+   * - DRC, LVS, routing
+     - no marker
+     - 0 router violations, lvs passes, drc clean on sign-off's draw
+     - sign-off
 
 Known limits of 1.2
 ~~~~~~~~~~~~~~~~~~~
@@ -187,6 +487,21 @@ does instead. The RTL, bench and model of 1.0 are unchanged in the repository: t
 ``eco/eco1.patch``, applied to a copy under ``build/eco1/src``, and the layout change is the
 ECO stage (``make eco``), which runs on 1.0's routed database. ``make signoff`` builds and signs
 off both designs, 1.0 with ``signoff/bsc.toml`` and 1.1 with ``signoff/bsc_eco1.toml``.
+``make final`` still builds the 1.0 database from the unchanged sources, with the same final DEF
+(sha256 6007f70020725177...) in runs r14 and r17.
+
+The ECO stage (``flow/eco_diff.py``, ``flow/eco.tcl``) finds the 18 registers whose next state
+changed, by a proof between the routed netlist and the synthesis of the changed copy. It brings
+in their new cones and the 18 new registers, removes the 428 gates that drove nothing any more,
+and places, repairs and routes the change with every cell of the 1.0 database held in place
+(run r16). It added 751 cells and moved none, and setup and hold came out at +74.2 ps and
++5.1 ps against 1.0's +73.8 and +5.1 ps.
+
+The ECO layout (``doc/bsc_eco1_layout.png``, run r16) keeps release 1.0's floorplan
+(``doc/bsc_layout.png``): row S, with estimate banks 0 to 7 and the tracker macros, along the
+south edge, row M above the middle band, and every pin on the north edge. The 751 cells that
+the ECO added lie along the west edge of estimate bank 12 and south of it, and
+``doc/bsc_eco1_cells.png`` highlights them.
 
 Release 1.1 was built in a fresh clone with an empty build folder and signed off from commit
 2f0d483 (run r17): ``make signoff SIGNOFF_FLAGS=--release`` gave SIGNOFF PASS with the release
@@ -280,12 +595,106 @@ fix to the bad-input test of the DRC window count.
 - Every bit of ``IRQ_STATUS`` is set by its own event, seen on ``ctrl_irq`` with that bit alone
   enabled, and cleared by W1C, and a clear that lands in the event's cycle leaves the bit set,
   for bits 0 to 4 in ``test=windows`` and bit 5 in the best change run.
-- The integration notes and the README's port rows now come from the ECO layout (run r18).
-  Only the largest ``core_clk`` transition at a register clock pin differs much from release
-  1.0, 51.6 ps at SS against 36.9 ps, on the leaf buffer that took 11 of the ECO's flops.
+- The integration notes and the port rows of the targets below now come from the ECO layout
+  (run r18). Only the largest ``core_clk`` transition at a register clock pin differs much from
+  release 1.0, 51.6 ps at SS against 36.9 ps, on the leaf buffer that took 11 of the ECO's
+  flops.
 - Sign-off's DRC ran 13 draws on the ECO layout, all clean. They reached 312 of the 496 windows,
   and 163 of the 205 that hold an ECO cell, a removed cell or a rerouted net. The other 42,
   two of them with ECO cells, were not checked.
+
+Targets of 1.1
+~~~~~~~~~~~~~~
+
+From the release run r18 (``signoff run signoff/bsc_eco1.toml --release``, inside ``make
+signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit 850cb97) on the ECO layout, unless
+a row names another run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - measured
+     - source
+   * - core clock
+     - 860.16 MHz, setup at SS, hold at SS and FF
+     - setup +74.2 ps at SS, hold +5.1 ps (worst, FF)
+     - slack
+   * - control clock
+     - 430.08 MHz, divided and synchronous
+     - timed as a generated clock, no exception
+     - sdc
+   * - uncertainty
+     - 35 ps setup, 8 ps hold
+     - 35 / 8 ps, 55 / 28 ps between the clocks
+     - sdc
+   * - ``s_*`` budget 465 ps
+     - setup at SS, hold at FF
+     - inputs +172.4 / +11.1 ps, ``s_ready`` +437.5 / +87.6 ps
+     - worst paths
+   * - ``rpt_*`` budget 580 ps
+     - setup at SS, hold at FF
+     - ``rpt_ready`` +110.9 / +31.9 ps, outputs +273.4 / +51.7 ps
+     - worst paths
+   * - ``beam_*`` budget 630 ps
+     - setup at SS, hold at FF
+     - ``beam_ready`` +256.1 / +21.2 ps, outputs +227.8 / +68.2 ps
+     - worst paths
+   * - ``ctrl_*`` budget 1,050 ps
+     - setup at SS, hold at FF
+     - inputs +898.0 / +5.1 ps, outputs +982.2 / +54.6 ps
+     - worst paths
+   * - modes
+     - functional and scan shift at 100 MHz
+     - both timed at SS, TT and FF
+     - slack
+   * - starting utilization
+     - 52%
+     - 51.9% at the floorplan, 53.9% routed
+     - runs r02 and r18
+   * - outline
+     - die at most 46,550 um2
+     - 305.10 x 152.55 um = 46,543 um2, kept by the ECO
+     - placement, frozen
+   * - SLVT share
+     - at most 28% of cells
+     - 3.9%
+     - ``make eco-checks``
+   * - layers
+     - nothing above M7
+     - DEF and GDS on M1 to M7 only
+     - ``make eco-checks``
+   * - power grid
+     - M7 at most 25%, M6 at most 15% of tracks
+     - M7 9.5%, M6 9.0%
+     - ``make eco-checks``
+   * - static IR drop
+     - at most 3% per rail, 1.5 mW per SRAM
+     - 1.11% VDD, 1.08% VSS, 107.8 mW (estimate)
+     - ir, power
+   * - measurement time
+     - ``measurement_cycles x engines <= 64,000``
+     - 26,934 x 2 = 53,868
+     - bench
+   * - size
+     - about 48,000 instances
+     - 47,673 cells and 22 macros at synthesis of the changed copy
+     - size
+   * - DRC, LVS, routing
+     - no marker
+     - 0 router violations, lvs passes, drc clean on 13 draws of 100 windows: 312 of 496, and
+       163 of the 205 windows with an ECO cell or a rerouted net (release 1.0: 308, run r15)
+     - sign-off
+   * - ECO
+     - no cell of 1.0 moved, at most 1,200 added, slack within 5 ps of 1.0
+     - 751 added, 428 removed, 0 moved; ports, pins, pin order, outline and clock tree kept
+     - frozen, goals
+
+The port rows give the worst slack of each group at SS (setup) and FF (hold) from
+``flow/report_worst_paths.tcl`` on the ECO layout with sign-off's parasitics (``make
+eco-worst-paths``, ``runs/excerpts/r18-worst-paths.txt``). Release 1.0's, from run r10, differ
+by 0.5 ps at most.
 
 Release 1.0
 -----------
@@ -299,7 +708,8 @@ r11 to r15, tool logs and the mutant proofs (``tests/mutants/`` and the make tar
 ``mutant-proofs`` and ``mutant-proofs-bad``); none of them is read by ``make signoff`` or
 ``make handoff``. ``make final`` in a fresh clone of commit 209e22d, whose build inputs
 cc4f6f5 carries unchanged, gave a final DEF equal to that of run r11 (sha256 6007f70020725177...;
-run r14).
+run r14). The RTL of 1.0 is frozen at commit e3f011e, with a core of 300.78 x 148.23 um and a
+die of 305.10 x 152.55 um.
 
 Contents
 ~~~~~~~~

@@ -107,7 +107,7 @@ still reaches control accesses, an assertion that the acknowledge never rises wa
 ``bmc3`` found it high in frame 285, after the tracker clear.
 
 The project's equivalence tool was tried first on survivor 1, and its search found no
-relation between the registers in 760 s (INCONCLUSIVE, exit 2; ``tools/logs/r13-mutant-equiv.txt``),
+relation between the registers in 760 s (no answer, exit 2; ``tools/logs/r13-mutant-equiv.txt``),
 so Yosys and ABC stand in for these proofs.
 
 Survivor 107: open
@@ -152,8 +152,8 @@ Equivalence of u_detect.square
 Sign-off's rtl check is not a full proof: ``383 of 33711 compare points rest on 20000 random
 cycles (u_detect.square[105], ...)``. The project's own equivalence of the final netlist with
 the RTL (``make equiv``, inside ``make signoff`` of release run r11,
-``tools/logs/r11-eqcheck.txt``) is EQUIVALENT, exit 0, by a certificate that its proof checker
-accepted. It has 1,776 compare points, the 126 outputs and the 1,650 macro input pins, and
+``tools/logs/r11-eqcheck.txt``) is EQUIVALENT, exit 0, and its proof was checked
+independently. It has 1,776 compare points, the 126 outputs and the 1,650 macro input pins, and
 compares all of them, none open, broken or skipped and none left to random cycles.
 Registers are free in this mode, so the 248 bits of ``u_detect.square`` are not compare
 points of their own: the run proves every output and macro pin equal whatever these

@@ -142,7 +142,7 @@ parasitics (``build/eco1/final/timing.rpt``); sign-off's own figures are those o
 below. The project's own scripts passed on this layout (``make eco-checks``): the scan flush
 through all 8 chains at their new lengths (1,549 cycles), the four-state check after reset on
 the changed RTL and on the ECO netlist, equivalence of the ECO netlist with the changed RTL
-(EQUIVALENT, certificate checked, registers free, ``scan_en`` at 0), grid share, layers,
+(EQUIVALENT, proof checked, registers free, ``scan_en`` at 0), grid share, layers,
 SLVT share and the floorplan check. ``make eco-frozen-bad`` leaves one removed cell out of
 its list, and the frozen table check fails as it should.
 

@@ -190,8 +190,8 @@ the clock gates kept as gates, and the top compared in lockstep over three rando
 wrapper with its macro gate on ``req`` or tied high and the report unit with a registered take
 or a gated ``used`` (``runs/excerpts/r23-units.txt``). The top is compared, not proved: the
 equivalence tool saw no clock tick during the reset of both pins, which therefore never passed
-the synchronizers, and mode replace gave no answer in 270 s. The random stimulus never completes
-a report, so the report handshake with a full FIFO rests on the unit proof.
+the synchronizers, and a proof without a reset gave no answer in 270 s. The random stimulus
+never completes a report, so the report handshake with a full FIFO rests on the unit proof.
 
 Also passed: equivalence of the final netlist with the RTL (EQUIVALENT, 22 macros boxed, after
 the reference learned to read the sequential library for the gate cells), scan flush through
