@@ -109,12 +109,12 @@ set spares 0
 set spare_area 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} continue
   if {[string match spare_* [$inst getName]]} {
     incr spares
     set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight]}]
     continue
   }
+  if {[$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} continue
   if {![regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
     set flavour other
   }
