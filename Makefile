@@ -1174,6 +1174,9 @@ lp-integration-figures:
 
 lp-picture: lp-final
 	convert $(LP_FINAL)/bsc.png -resize 640x -strip $(ROOT)/doc/bsc_lp_layout.png
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(LP_FINAL)/bsc.def IMAGE=$(LP_DIR)/bsc_spares.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui flow/spare_image.tcl > $(LP_DIR)/spare_image.log 2>&1 || { tail -5 $(LP_DIR)/spare_image.log; exit 1; }
+	convert $(LP_DIR)/bsc_spares.png -resize 1200x -strip $(ROOT)/doc/bsc_lp_spares.png
 
 # The abstract's pins against release 1.1's, as for the speed grade.
 LP_LEF_PINS_DIR = $(LP_DIR)/lef_pins

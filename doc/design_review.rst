@@ -125,7 +125,7 @@ Later findings
      - low
      - Nothing to change in the RTL. Each bit's event is given in the interface, "Registers", and the meeting rule holds for every bit.
      - ``test=windows``: each of bits 0 to 4 set by its own event after a core reset, ``ctrl_irq`` with that bit alone enabled, a W1C clear, and clears one cycle before, in and after the event, found with reads, for all five bits; bit 5 in the release 1.1 best change run (run r18)
-   * - The integration notes' clock insertion, port loads and drives, and the README's port rows were measured on release 1.0's layout, while release 1.1 hands off the ECO layout.
+   * - The integration notes' clock insertion, port loads and drives, and the port rows of the targets table (now in the release notes) were measured on release 1.0's layout, while release 1.1 hands off the ECO layout.
      - low
      - The same scripts measure the ECO layout. The notes give release 1.1's figures and keep 1.0's where they differ. Uzhhorod-BSC integration notes, "Clock insertion and port loads".
      - run r18 (worst paths by unit and port group at SS and FF, integration figures at SS, TT and FF)
@@ -191,6 +191,37 @@ SRAM reads, crossings and the power figures.
      - medium
      - The total goal is 65.0 mW and is marked as resting on the SRAM model. The logic part, at most 15.0 mW, is the target of the register gates, measured by the project's script. The baseline comes from release 1.1's layout.
      - the power split of release 1.1 (run r22) and of release 1.3 (run r23), ``make lp-power-split`` with its 15.0 mW check
+
+Spare cells for metal-only fixes (release 1.4)
+----------------------------------------------
+
+The plan's section "Spare cells for metal-only fixes (release 1.4)" was checked against the
+low-power flow's floorplan, scan, tree and check scripts and run r23.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The 15 channel fences cover the channels over the full macro height until detailed placement ends, and no cell outside a fence's group is placed inside it. A square grid at 22.4 um puts no point in 3 to 5 of the 7 row S channels, spares at channel points are pushed to the mouth, and the write-data registers deep in a channel are 28 to 35 um of wire from the nearest spare. A whole-core grid can also miss the 21.3 um north band.
+     - high
+     - Groups per region: band rows over the channels, one group in each fence (a member of the fence's group) in the stretch the bands leave, one in each open gap beside the twiddle pair. Distance measured as wire length. Plan, "Spare cells for metal-only fixes (release 1.4)".
+     - ``make lp-spare-check-placed`` and ``lp-spare-check-final``: worst 23.87 um, by region in the run record; ``make lp-spare-check-bad`` with channel S3's group removed fails, naming cells of channel S3 (run r26)
+   * - The placed-design check fails on every unclocked register and unconstrained endpoint, and 112 spare ``SDFH`` flops with their clock on a tie net are both. The floorplan and scan check counts every ``SDFH`` as a scan flop, so 112 flops on no chain and 112 scan enables off ``scan_en`` fail it, in CI on every landing.
+     - medium
+     - Spares carry the prefix ``spare_``, and both checks set aside exactly the prefixed cells whose inputs all sit on their own group's tie-low net, and print the count.
+     - both checks on the placed and final layouts (112 set aside); ``make lp-check-placed-tie-bad`` (a function flop clocked from a spare tie net fails) and ``tests/floorplan_bad/spare_flop.sh`` (a function ``SDFH`` off its chain and a spare flop with SE on ``scan_en`` fail) (run r26)
+   * - The 7 core chains hold 1,484 or 1,485 flops and the check allows a difference of one. A fix that stitches a spare flop into a chain of 1,485 makes it 1,486 against 1,484, and one that uses both flops of a group fails in every chain.
+     - low
+     - For a fix on this base, the rule reads the base's chain lengths and accepts exactly the growth by the stitched spares. Plan, "Using a spare".
+     - not yet run: no metal-only fix exists. The first fix's floorplan and scan check must take the base's chain file, and a chain grown by one more flop than the fix stitched must still fail it.
+   * - On a lattice at 22.4 um, removing one inside group leaves its site 22.4 um of wire from the four neighbouring groups, under the 25 um limit, so the bad input passes. The plan's 0.4% of core area was also 0.25% (1.87 um2 a group).
+     - low
+     - The bad inputs remove one channel's group and move one band spare 10 um, where the limit binds, and each failure names the cells of that area. The area share is given from the layout (0.23% of the core).
+     - ``make lp-spare-check-bad``: channel S3 without its group (channel and distance fail, naming channel S3's registers), the middle top-row XOR moved 10 um north (distance fails, naming north band cells), a spare NAND driving a function inverter (outputs fails, naming the spare) (run r26)
 
 Covering runs
 -------------

@@ -837,3 +837,121 @@ Checks
   netlist, equivalence of the final netlist, grid, layers, SLVT share, the floorplan and scan
   check, and the abstract's pins against release 1.1's.
 
+
+Spare cells for metal-only fixes (release 1.4)
+----------------------------------------------
+
+The low-power implementation is the tape-out base. A fault found after its base layers are made
+is cheapest to fix in metal, with every cell where it is. Releases 1.0 to 1.3 have no cell to
+spare, and ECO 1 needed 751 new ones. Release 1.4 adds groups of spare cells to the low-power
+layout. Its RTL, function, floorplan, pins, grid, tree rules and gates are release 1.3's, and
+every target of release 1.3 holds again. A later metal-only fix may use only the spares, the pins
+of cells already placed and the tie cells, and its sign-off holds the base layers with the
+``[frozen]`` table (``base_layers``).
+
+Group mix
+~~~~~~~~~
+
+Every group holds 15 cells of the L flavour at the smallest drives the flow allows, chosen for
+the small control fixes that metal-only changes usually carry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - ``INVx1``, ``BUFx2``
+     - 2 each
+     - polarity, a delay or a copy of a net
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - a qualifier or an extra term
+   * - ``AOI22x1``, ``OAI22x1``, ``XOR2x1``
+     - 1 each
+     - a mux or a compare bit
+   * - ``SDFHx1``
+     - 2
+     - a register, the design's scan flop
+   * - ``TIELOx1``
+     - 1
+     - holds every input of the group
+   * - ``TIEHIx1``
+     - 1
+     - no load, a constant 1 for a fix
+
+A group is 1.87 um2. It is laid out as three rows of about 2.9 um around its point, and
+detailed placement makes it legal.
+
+Groups per region
+~~~~~~~~~~~~~~~~~
+
+The channel fences hold the SRAM input registers until detailed placement ends, and the placer
+puts no cell of another group inside a fence. A whole-core grid would miss most channels and the
+north band, so the groups are laid out by region, from the floorplan by query
+(``flow/spare_cells.tcl``):
+
+- Band rows. The north band gets one row on its center line (139.86 um), the middle band two, at
+  a quarter and three quarters of its height (55.35 and 73.71 um). Along a row, the groups stand
+  over each of the 7 channels of row S and halfway between, 13 in a row and 22.4 to 23.9 um
+  apart. Each channel's mouth so has a group right above or below it.
+- Channel groups. Each of the 15 channel fences gets one group, which joins the fence's group
+  before detailed placement. Its x is the middle of the fence's registers, which keep to the
+  macro pins. The band rows serve about 20 um into a channel, and the channel group sits in the
+  middle of the stretch that they leave: 18.76 um in row S (16.6 um above the macro base, since
+  the core edge closes those channels) and 106.79 um in row M (21.7 um above the base).
+- Open gaps. The two gaps beside the twiddle pair, 13.66 um wide between the fences of the
+  est_mem and twiddle macros, hold about 3,960 cells with no fence, 32 um from the nearest band
+  row. Each gets a group at the row M channels' height.
+
+That gives 56 groups and 840 cells, 104.5 um2, which is 0.23% of the core and 1.6% of the
+routed cells. The spare check's figure is the Manhattan distance from a function cell's center
+to the nearest spare of each kind, at most 25 um. In run r26 the worst was 23.0 um in the bands,
+23.9 um in the channels (the seam between a row S channel group and the band row above) and 23.3
+um in the open gaps, on the placed and the final layout.
+
+Stage and marks
+~~~~~~~~~~~~~~~
+
+- The stage runs only where the low-power make passes ``SPARE_CELLS``, so releases 1.0, 1.1
+  and the speed grade keep their flow and their DEFs. It runs after the timed global placement
+  and after the scan swap and stitch, so no spare is on a chain.
+- Every spare is named ``spare_<group>_<kind><n>``. Every input sits on the group's tie-low net
+  ``spare_<group>_lo``, and every output is open.
+- Every spare but the flops is marked don't-touch, and so is the tie-low net, so that repair,
+  resizing and buffer removal leave them. A marked flop stops the tree builder, so the spare
+  flops stay unmarked, and their clock pin on the tie net keeps them out of the tree.
+- Spares are left out of the cell count and the SLVT share, and reported on their own line
+  (``cells spare``). They drive nothing, so no equivalence and no scan chain sees them.
+
+Using a spare
+~~~~~~~~~~~~~
+
+- A gate is taken off its group's tie-low net pin by pin and wired to the nets of the fix. Inputs
+  it does not need stay on the tie net, and ``TIEHIx1`` gives a nearby 1.
+- A spare flop gets its clock from a nearby leaf net of its clock, its D from the fix, and is
+  stitched into the nearest chain of that clock in metal: SI from the chain, QN to the next SI,
+  with the chain file updated. Its SE goes to the ``scan_en`` net.
+- The chain-balance rule of the floorplan and scan check (core chains within one flop of each
+  other) then reads the base's chain lengths and accepts exactly the growth by the stitched
+  spares. The 7 core chains hold 1,484 or 1,485 flops in release 1.4.
+
+Checks
+~~~~~~
+
+- ``make lp-spare-check-placed`` and ``lp-spare-check-final`` list every group and spare with its
+  master and location, and fail unless every spare input is on its own group's tie-low net, every
+  output is open, the marks are as above, every channel fence holds exactly one group and every
+  function cell lies within 25 um of a spare of each kind. The worst figure is given by region.
+  ``make lp-spare-check-bad`` plants three faults in the placed database and each must fail,
+  naming cells of its area: channel S3's group removed, the middle top-row XOR moved 10 um
+  north, and a spare NAND driving a function inverter.
+- The placed-design check (unclocked flops, unconstrained endpoints) and the floorplan and scan
+  check (every scan flop on a chain, every scan enable on ``scan_en``) set aside exactly the
+  ``spare_*`` cells whose inputs all sit on their own group's tie-low net, and print how many. A
+  function flop clocked from a spare tie net must fail the first (``make
+  lp-check-placed-tie-bad``), and a function ``SDFH`` off its chain and a spare flop with its SE
+  on ``scan_en`` must fail the second (``tests/floorplan_bad/spare_flop.sh``).
+- The power split gives the spares, tie cells included, a row of their own inside the logic part.
+- CI runs the spare check and its bad inputs on the placed low-power design, and ``make
+  signoff`` on the placed and final ones.
