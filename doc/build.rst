@@ -102,13 +102,20 @@ Make targets
    * - ``make lp-gate-list``, ``make lp-clock-insertion``, ``make lp-macro-clock-bad``
      - every gate with its duty and toggle rate, insertion by clock and gate level, and the
        wrapper's macro clock check firing on macro gates tied open
+   * - ``make lp-spare-check-placed``, ``make lp-spare-check-final``, ``make lp-spare-check-bad``
+     - the spare check on the placed and final databases (every group and spare with its master
+       and location, ties, open outputs, marks, one group in each channel fence, distance to
+       each kind by region), and its three bad layouts
+   * - ``make lp-check-placed``, ``make lp-check-placed-tie-bad``
+     - the placed-design check of the low-power layout (``CHECK_PLACED_DEF`` for the final DEF),
+       and a function flop clocked from a spare tie net that must fail it
    * - ``make -j 4 lp-drc-seeds``, ``make lp-drc-windows``
      - sign-off's DRC draws on the low-power layout (seeds in ``LP_DRC_SEEDS``, 1 to 4 unless
        set) and the windows they cover with the sign-off run's draw
    * - ``make lp-handoff``, ``make lp-views``, ``make lp-worst-paths``,
        ``make lp-integration-figures``, ``make lp-picture``
      - the low-power implementation's hand-off views, checked, its port groups, integration
-       figures and picture
+       figures, its picture and the picture with the spare groups highlighted
    * - ``make ci``
      - the landing check (the test command)
 
@@ -134,7 +141,8 @@ runs two streams side by side, and neither remakes the other's stamps.
   on the placed DEF. It then runs the design and bench checks of the ECO configuration on the
   patched copy and the speed grade's lock, design and bench checks.
 - The second stream runs the low-power implementation's lock, design, bench and mutant checks,
-  its flow through placement with the same placed and floorplan checks, its early sign-off run,
+  its flow through placement with the same placed and floorplan checks, the tie-net and spare
+  flop bad inputs of those checks, the spare check and its three bad layouts, its early sign-off run,
   equivalence of its placed netlist, its unit proofs and the ICG view script's bad inputs. Its
   log is printed after the first stream's.
 
