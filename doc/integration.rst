@@ -303,29 +303,33 @@ scan_ctrl_outputs  BUFx2_ASAP7_75t_R                                            
 =================  ===================================================================================================================  ===============  =======  =======  =======
 
 
-Low-power implementation (release 1.3)
---------------------------------------
+Low-power implementation (releases 1.3 and 1.4)
+-----------------------------------------------
 
 The low-power implementation is a drop-in replacement of release 1.1 at 860.16 MHz with clock
 gates. Die, pins, pin order, layers, modes, resets, scan chains, port budgets and the register
 map are those above, and its abstract has the same pins as release 1.1's in name, order, layer
-and shape (``make lp-lef-pins``, run r23). What changes for the top level:
+and shape (``make lp-lef-pins``, runs r23 and r27). Release 1.4 adds 840 spare cells in 56
+groups to its layout (plan, "Spare cells for metal-only fixes (release 1.4)"). They drive
+nothing and take no clock, so the abstract, the timing views and the SDC see none of them, and a
+later metal-only fix keeps the LEF. The figures below are release 1.4's. What changes for the
+top level:
 
-- The clock insertion is 58.6 ps longer than release 1.1's at SS (mean 288.1 ps against 229.5 ps below), since 5,913 flops and the 22
-  SRAMs sit behind a clock gate and its subtree. The gated and the free flops arrive together
-  (mean 295.8 ps and 294.4 ps at SS in the flow's extraction), so the top balances the block
-  to the mean below, as before.
+- The clock insertion is 40.6 ps longer than release 1.1's at SS (mean 270.1 ps against 229.5 ps
+  above; release 1.3: 288.1 ps), since 5,913 flops and the 22 SRAMs sit behind a clock gate and
+  its subtree. The gated and the free flops arrive together (mean 278.7 ps and 275.4 ps at SS in
+  the flow's extraction), so the top balances the block to the mean below, as before.
 - ``scan_en`` also opens the 84 register gates, so scan shift clocks every flop; the SRAMs'
   gates stay closed in shift unless their chip enable is high, as their ``ce_in`` would be.
-- On the workload at TT the block takes 56.46 mW (release 1.1: 107.8 mW), 12.45 mW of it
-  outside the SRAMs, and its static drop is 0.55% on VDD and 0.47% on VSS under the same strap
-  feed (run r23). The SRAM part rests on the fakeram model, whose clock-pin energy the macro
+- On the workload at TT the block takes 56.42 mW (release 1.1: 107.8 mW), 12.40 mW of it
+  outside the SRAMs, and its static drop is 0.55% on VDD and 0.57% on VSS under the same strap
+  feed (run r26). The SRAM part rests on the fakeram model, whose clock-pin energy the macro
   gates cut; a compiled SRAM may save less or more.
 
 ``make lp-handoff`` builds its views into ``build/lp/bsc/handoff/`` the same way as release
 1.0's, from its sign-off run, and ``make lp-views`` compares its timing views with flat timing
-(run r25: SDC read back within 0.67 ps in both modes at every corner, views within -1.3 to
-+6.1 ps of flat timing).
+(run r27: SDC read back within 0.29 ps in both modes at every corner, views within -1.2 to
++6.6 ps of flat timing; release 1.3's, run r25: 0.67 ps, -1.3 to +6.1 ps).
 
 The kit's ICG cells put the condition ``(ENA) + (!ENA * SE)`` on their CLK to GCLK arc. With
 ``scan_en`` held at 1 by the shift mode's case analysis, the timer then passes no clock edge
@@ -336,19 +340,19 @@ with that one condition taken off each ICG cell; every other line is the kit's. 
 SDC writer and its read-back check read those views. With the kit's views the read-back of the
 shift mode gave hold +24.10 ps at SS against sign-off's +21.02 ps, since the worst hold path,
 into a register behind bank 2's output gate, was not timed (run r25). The functional mode is
-timed alike with either view, since no gate's enables are constant there. The figures below come from the low-power layout, timed flat as in
-section "Clock insertion and port loads" (``make lp-integration-figures``, run r23).
+timed alike with either view, since no gate's enables are constant there. The figures below come from release 1.4's low-power layout, timed flat as in
+section "Clock insertion and port loads" (``make lp-integration-figures``, run r27).
 
 ====================================================  =====================  =====================  =====================
 clock                                                 SS                     TT                     FF
 ====================================================  =====================  =====================  =====================
-core_clk to 10,395 registers                          249.1 / 288.1 / 331.9  182.6 / 213.7 / 247.9  146.6 / 173.0 / 202.6
-core_clk to 22 SRAM clock pins                        210.6 / 247.2 / 274.8  147.9 / 180.4 / 203.5  114.0 / 144.3 / 164.5
-core_clk, largest transition at a register clock pin  37.4                   27.3                   23.1
-core_clk, spread over 173 port registers              18.9                   20.2                   19.9
-ctrl_clk to 268 registers                             274.8 / 295.3 / 316.4  203.5 / 219.0 / 234.6  161.3 / 174.1 / 186.6
-ctrl_clk, largest transition at a register clock pin  29.8                   22.3                   18.7
-ctrl_clk, spread over 94 port registers               3.7                    3.6                    4.0
+core_clk to 10,395 registers                          235.0 / 270.1 / 303.1  172.8 / 199.7 / 225.1  137.1 / 159.6 / 181.6
+core_clk to 22 SRAM clock pins                        225.9 / 250.4 / 278.8  161.6 / 181.2 / 203.3  126.2 / 142.3 / 160.7
+core_clk, largest transition at a register clock pin  45.5                   33.0                   27.2
+core_clk, spread over 173 port registers              20.1                   15.2                   13.1
+ctrl_clk to 268 registers                             257.1 / 276.2 / 295.7  190.5 / 204.5 / 219.1  150.9 / 162.2 / 174.0
+ctrl_clk, largest transition at a register clock pin  33.1                   23.9                   20.1
+ctrl_clk, spread over 94 port registers               2.9                    2.3                    2.3
 ====================================================  =====================  =====================  =====================
 
 The capacitance of an input is that of its net inside the block, the wire from the SPEF and the pins that it drives, which is also the pin capacitance of the Liberty views. The ranges leave out the inputs that drive nothing inside the block: ``ctrl_araddr`` (2 bits), ``ctrl_arprot`` (3 bits), ``ctrl_awaddr`` (2 bits), ``ctrl_awprot`` (3 bits).
@@ -356,13 +360,13 @@ The capacitance of an input is that of its net inside the block, the wire from t
 ================  =====  =============  =============  =============
 inputs            ports  SS (fF)        TT (fF)        FF (fF)
 ================  =====  =============  =============  =============
-sample_inputs     67     0.67 to 4.24   0.70 to 4.27   0.74 to 4.31
-report_inputs     1      2.55 to 2.55   2.60 to 2.60   2.67 to 2.67
-beam_inputs       1      1.31 to 1.31   1.34 to 1.34   1.38 to 1.38
-control_inputs    79     0.69 to 17.07  0.72 to 17.10  0.76 to 17.14
-reset_inputs      2      0.71 to 1.08   0.74 to 1.11   0.78 to 1.16
-scan_core_inputs  8      2.76 to 21.36  2.80 to 21.39  2.87 to 21.43
-scan_ctrl_inputs  1      4.45 to 4.45   4.50 to 4.50   4.56 to 4.56
+sample_inputs     67     0.70 to 6.46   0.72 to 6.49   0.77 to 6.53
+report_inputs     1      5.17 to 5.17   5.20 to 5.20   5.24 to 5.24
+beam_inputs       1      1.21 to 1.21   1.24 to 1.24   1.28 to 1.28
+control_inputs    79     0.69 to 15.40  0.72 to 15.43  0.76 to 15.47
+reset_inputs      2      0.68 to 0.97   0.71 to 1.00   0.75 to 1.04
+scan_core_inputs  8      2.46 to 18.82  2.48 to 18.85  2.53 to 18.89
+scan_ctrl_inputs  1      5.14 to 5.14   5.19 to 5.19   5.25 to 5.25
 ================  =====  =============  =============  =============
 
 Every output is driven by a cell of the kind named below, through the net inside the block. The transition is the largest at the pin under the constraints' load of 10 fF.
@@ -370,10 +374,10 @@ Every output is driven by a cell of the kind named below, through the net inside
 =================  ========================================================  ===============  =======  =======  =======
 outputs            driving cell                                              net inside (fF)  SS (ps)  TT (ps)  FF (ps)
 =================  ========================================================  ===============  =======  =======  =======
-sample_outputs     BUFx3_ASAP7_75t_R                                         8.19 to 8.19     118.7    86.8     71.5
-report_outputs     BUFx2_ASAP7_75t_R, BUFx3_ASAP7_75t_R                      0.17 to 7.92     109.9    72.3     55.5
-beam_outputs       BUFx2_ASAP7_75t_L, BUFx2_ASAP7_75t_R, BUFx3_ASAP7_75t_SL  0.47 to 3.96     116.4    75.5     54.8
-control_outputs    BUFx2_ASAP7_75t_R, INVx1_ASAP7_75t_R                      0.18 to 5.89     159.7    99.6     69.2
-scan_core_outputs  BUFx2_ASAP7_75t_R, BUFx3_ASAP7_75t_R, INVx3_ASAP7_75t_R   0.21 to 21.91    215.1    163.2    139.9
-scan_ctrl_outputs  BUFx3_ASAP7_75t_R                                         20.60 to 20.60   190.5    136.2    110.8
+sample_outputs     BUFx3_ASAP7_75t_R                                         10.12 to 10.12   122.5    85.5     67.5
+report_outputs     BUFx2_ASAP7_75t_R, BUFx3_ASAP7_75t_R                      0.20 to 6.91     117.7    76.7     55.6
+beam_outputs       BUFx2_ASAP7_75t_L, BUFx2_ASAP7_75t_R, BUFx2_ASAP7_75t_SL  0.24 to 4.50     122.8    80.1     58.9
+control_outputs    BUFx2_ASAP7_75t_R, INVx1_ASAP7_75t_R                      0.18 to 3.92     158.2    97.7     67.1
+scan_core_outputs  BUFx2_ASAP7_75t_R, BUFx3_ASAP7_75t_R, INVx3_ASAP7_75t_R   0.20 to 13.46    158.2    119.2    101.4
+scan_ctrl_outputs  BUFx3_ASAP7_75t_R                                         11.63 to 11.63   135.3    96.3     77.7
 =================  ========================================================  ===============  =======  =======  =======

@@ -75,13 +75,98 @@ or rests on an estimate.
   unit below it is proved. The random stimulus never completes a report, so the report
   handshake with a full FIFO rests on the report unit's proof (run r23).
 - Low-power implementation: its total power and IR drop rest on the fakeram model, whose
-  clock-pin term the macro gates cut by 43.1 mW. Only the logic part (12.45 mW) is independent
-  of it. Clock insertion is about 60 ps longer than release 1.1's, which the top level must
-  balance (Uzhhorod-BSC integration notes, section "Low-power implementation (release 1.3)").
-  Sign-off's DRC draws (default and seeds 1 to 8) covered 286 of its 496 windows with no
-  judged marker, and the others are unchecked (run r25). Global route ends with 8 gcell edges
-  one track over, and its gate-level runs take four times the speed grade's time in sign-off's
-  simulator (run r23).
+  clock-pin term the macro gates cut by 43.1 mW. Only the logic part (12.40 mW in run r26) is
+  independent of it. Clock insertion is about 40 ps longer than release 1.1's, which the top
+  level must balance (Uzhhorod-BSC integration notes, section "Low-power implementation
+  (releases 1.3 and 1.4)"). On release 1.4's layout only sign-off's own DRC draw of 100 windows
+  ran, with no judged marker (runs r26, r27); the draws of run r25 (286 of 496 windows) were on
+  release 1.3's layout. Global route ends with 7 gcell edges one track over (run r26), and its
+  gate-level runs take four times the speed grade's time in sign-off's simulator (run r23).
+- Low-power implementation, release 1.4: the chain-balance rule for a fix that stitches spare
+  flops (plan, "Using a spare") has no test until the first metal-only fix. The spare check's
+  worst figure (23.87 um) leaves 1.1 um to the 25 um limit at the seam between a row S channel
+  group and the band row above it (run r26).
+
+Release 1.4
+-----------
+
+Release 1.4 makes the low-power implementation the tape-out base by adding 56 groups of spare
+cells to its layout, so that a fault found after the base layers are made can be fixed in metal
+alone (Uzhhorod-BSC plan, section "Spare cells for metal-only fixes (release 1.4)"). Its RTL,
+function, floorplan, pins, grid, gates and tree rules are release 1.3's, and every target of
+release 1.3 holds again. The spare stage (``flow/spare_cells.tcl``) runs only where the
+low-power make passes ``SPARE_CELLS``, so releases 1.0, 1.1 and the speed grade keep their flow
+and their final DEFs. It hands off release 1.1, the speed grade and the low-power
+implementation, whose layout and views are new.
+
+Release 1.4 was built in a fresh clone of commit 2c2dff6 with an empty build folder (run r27).
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=10 THREADS=8`` gave SIGNOFF PASS with the
+release bars for ``bsc`` (29 checks), ``bsc_eco1`` (30), ``bsc_983`` (29) and ``bsc_lp`` (29),
+and the project's own scripts passed on all four layouts, in 188 minutes. The final DEFs of
+release 1.0 (6007f70020725177...), release 1.1 (28451dbe54f28a57...) and the speed grade
+(ad7b4fe8c8c39429...) came out unchanged, and the low-power layout (113b66f8b7388a24...) as in
+run r26. Later commits add the records, documents, the picture target and the tool log, and
+change no build input of ``make signoff``. The hand-off views of the low-power layout were built
+and checked in the same clone (SDC read back within 0.29 ps of sign-off in both modes at SS, TT and FF, abstract with 295 signal
+pins, three timing views within -1.2 to +6.6 ps of flat timing, the bad views rejected).
+
+Release 1.3's own layout (final DEF 64c8cffdf425ea72...) is rebuilt by ``make lp-final`` in a
+clone of its release commit b8b1e2e (run r24). From commit 53154e3 on, ``make lp-final`` builds
+release 1.4's layout with the spare cells.
+
+Figures of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 (r26, r27)
+     - release 1.3 (r23, r24)
+   * - setup at SS / hold, worst (sign-off)
+     - +85.5 / +5.7 ps
+     - +64.0 / +6.5 ps
+   * - power on the workload at TT, logic part
+     - 56.42 mW, 12.40 mW (spares 0.00 mW)
+     - 56.46 mW, 12.45 mW
+   * - clock insertion at SS, ``core_clk`` / ``ctrl_clk``
+     - 277.3 / 281.7 ps, 4.4 ps apart
+     - 295.2 / 300.7 ps, 5.5 ps apart
+   * - static IR drop, VDD / VSS
+     - 0.55% / 0.57%
+     - 0.55% / 0.47%
+   * - function cells routed, spare cells
+     - 52,014, 840 in 56 groups (104.5 um2)
+     - 51,732, none
+   * - SLVT share
+     - 5.2%, spares apart
+     - 4.2%
+   * - hold buffers on SRAM inputs after routing
+     - 1,269
+     - 798
+   * - global route overflow
+     - 7 gcell edges one track over
+     - 8
+   * - spare distance, worst (limit 25 um)
+     - 23.87 um placed and final
+     - none
+   * - abstract pins
+     - equal to release 1.1's (297 in name, order, layer and shape)
+     - equal to release 1.1's
+
+The mutant draw leaves the same four survivors as release 1.3 (0, 6, 16 and 107). The tree
+builder drew eight levels for ``core_clk`` where release 1.3 had seven, so the macros tap the
+tree one level lower and hold at their inputs costs 471 more buffers (run r26).
+
+Known limits of 1.4
+~~~~~~~~~~~~~~~~~~~
+
+- Only sign-off's own DRC draw of 100 windows ran on the new layout. The nine draws of run r25
+  covered release 1.3's layout, whose cells and wires differ.
+- The chain-balance rule for a fix that stitches spare flops is planned (plan, "Using a spare")
+  but has no test yet, since no metal-only fix exists.
+- The hand-off of release 1.1 and the speed grade was not rebuilt, since their layouts and
+  sign-off runs are unchanged since run r24.
 
 Release 1.3
 -----------
@@ -797,7 +882,13 @@ Known limits
 Rebuilding
 ~~~~~~~~~~
 
-Release 1.3, from a clone of its commit with ``build/`` a link to an empty folder::
+Release 1.4, from a clone of commit 2c2dff6 with ``build/`` a link to an empty folder::
+
+    make signoff SIGNOFF_FLAGS=--release   # releases 1.0 and 1.1, the speed grade and the low-power implementation with spares
+    make lp-handoff lp-views               # the low-power implementation's views, checked
+    make lp-integration-figures            # its integration figures
+
+Release 1.3, from a clone of its commit b8b1e2e with ``build/`` a link to an empty folder::
 
     make signoff SIGNOFF_FLAGS=--release   # releases 1.0 and 1.1, the speed grade and the low-power implementation
     make eco-handoff eco-views             # release 1.1's views, checked

@@ -14,67 +14,69 @@ own with the same die, pins and registers. The low-power implementation is the t
 
 ![Routed layout of the low-power implementation](doc/bsc_lp_layout.png)
 
-The low-power layout of release 1.3, 305.10 x 152.55 um (run r23). Estimate banks 0 to 7 and
+The low-power layout of release 1.4, 305.10 x 152.55 um (run r26). Estimate banks 0 to 7 and
 the tracker macros sit in row S along the south edge, row M lies above the middle band, and
-every pin is on the north edge.
+every pin is on the north edge. Its 56 groups of spare cells are highlighted in
+`doc/bsc_lp_spares.png`.
 
 ## Targets
 
-Targets of the low-power implementation (`signoff/bsc_lp.toml`). Until release 1.4's layout is
-built, the measured column holds release 1.3's figures, each from the run in the source column.
-The last column gives release 1.1's figures (run r18, unless it names another run) where they
-differ.
+Targets of the tape-out base, the low-power implementation (`signoff/bsc_lp.toml`), measured on
+release 1.4's layout. The last column gives release 1.1's figures (run r18, unless it names
+another run) where they differ.
 
 | target | specification | measured | source | release 1.1 |
 |---|---|---|---|---|
-| core clock | 860.16 MHz, setup at SS, hold at SS and FF | setup +64.0 ps at SS, hold +6.5 ps (worst, FF), clock gating checks in both modes | r23, slack | setup +74.2 ps, hold +5.1 ps |
-| control clock | 430.08 MHz, divided and synchronous | timed as a generated clock, no exception | r23, sdc | |
-| uncertainty | 35 ps setup, 8 ps hold | 35 / 8 ps, 55 / 28 ps between the clocks | r23, sdc | |
-| `s_*` budget 465 ps | setup at SS, hold at FF | inputs +162.9 / +27.9 ps, `s_ready` +397.7 / +102.9 ps | r23, worst paths | inputs +172.4 / +11.1 ps, `s_ready` +437.5 / +87.6 ps |
-| `rpt_*` budget 580 ps | setup at SS, hold at FF | `rpt_ready` +214.5 / +23.9 ps, outputs +277.0 / +47.4 ps | r23, worst paths | `rpt_ready` +110.9 / +31.9 ps, outputs +273.4 / +51.7 ps |
-| `beam_*` budget 630 ps | setup at SS, hold at FF | `beam_ready` +207.6 / +27.1 ps, outputs +201.7 / +69.4 ps | r23, worst paths | `beam_ready` +256.1 / +21.2 ps, outputs +227.8 / +68.2 ps |
-| `ctrl_*` budget 1,050 ps | setup at SS, hold at FF | inputs +898.4 / +6.5 ps, outputs +948.4 / +57.4 ps | r23, worst paths | inputs +898.0 / +5.1 ps, outputs +982.2 / +54.6 ps |
-| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF | r23, slack | |
-| starting utilization | 52% | 52.8% routed by sign-off's cell area (8,088 um2 and the macros), within the floorplan check's 50 to 56% | r23, r24 | 51.9% at the floorplan (r02), 53.9% routed |
-| outline and pins | die at most 46,550 um2, release 1.1's pins | 305.10 x 152.55 um = 46,543 um2; abstract pins equal to release 1.1's in name, order, layer and shape | r23, `make lp-lef-pins` | |
-| SLVT share | at most 28% of cells | 4.2% of 51,732 | r23, `make lp-checks` | 3.9% |
-| layers and grid | nothing above M7; M7 at most 25%, M6 at most 15% of tracks | M1 to M7 only, grid as release 1.0's | r23, `make lp-checks` | |
-| static IR drop | at most 3% per rail, 1.5 mW per SRAM | 0.55% VDD, 0.47% VSS (estimate) | r23, ir | 1.11% VDD, 1.08% VSS |
-| total power | `power_mw` at most 65.0 mW on the workload at TT | 56.46 mW, of which 44.0 mW rest on the SRAM model (estimate) | r23, power, goals | 107.8 mW |
-| logic power | all but the 22 macros at most 15.0 mW | 12.45 mW | r23, `make lp-power-split` | 20.43 mW (r22) |
-| clock insertion | the two clocks' flops within 15 ps at SS after routing | `core_clk` 295.2 ps, `ctrl_clk` 300.7 ps, 5.5 ps apart; gated flops 295.8 ps, free 294.4 ps | r23, `make lp-clock-insertion` | |
-| measurement time | `measurement_cycles x engines <= 64,000` | 26,934 x 2 = 53,868 | r23, bench | |
-| size | about 48,000 instances | 41,154 cells and 22 macros at synthesis, 51,732 placed | r23, size | 47,673 cells and 22 macros at synthesis of the changed copy |
-| spare cells | | (release 1.4) | | |
-| DRC, LVS, routing | no marker | 0 router violations, lvs passes, drc clean on sign-off's draw; nine draws cover 286 of 496 windows, none judged | r23, r25 | drc clean on 13 draws, 312 of 496 windows |
-| hand-off | views checked as release 1.0's | SDC read back within 0.67 ps of sign-off in both modes at SS, TT and FF; timing views within -1.3 to +6.1 ps of flat timing | r25, `make lp-handoff lp-views` | |
-| function | release 1.1's at every port, cycle for cycle | every unit proved against 1.1's, the top compared in lockstep; bench 12 of 12 on RTL and netlists | r23, `make lp-units`, bench, gatesim | |
+| core clock | 860.16 MHz, setup at SS, hold at SS and FF | setup +85.5 ps at SS, hold +5.7 ps (worst, FF), clock gating checks in both modes | r26, slack | setup +74.2 ps, hold +5.1 ps |
+| control clock | 430.08 MHz, divided and synchronous | timed as a generated clock, no exception | r26, sdc | |
+| uncertainty | 35 ps setup, 8 ps hold | 35 / 8 ps, 55 / 28 ps between the clocks | r26, sdc | |
+| `s_*` budget 465 ps | setup at SS, hold at FF | inputs +179.7 / +11.3 ps, `s_ready` +386.9 / +108.0 ps | r26, worst paths | inputs +172.4 / +11.1 ps, `s_ready` +437.5 / +87.6 ps |
+| `rpt_*` budget 580 ps | setup at SS, hold at FF | `rpt_ready` +175.2 / +32.8 ps, outputs +300.9 / +53.5 ps | r26, worst paths | `rpt_ready` +110.9 / +31.9 ps, outputs +273.4 / +51.7 ps |
+| `beam_*` budget 630 ps | setup at SS, hold at FF | `beam_ready` +216.6 / +30.1 ps, outputs +204.7 / +65.7 ps | r26, worst paths | `beam_ready` +256.1 / +21.2 ps, outputs +227.8 / +68.2 ps |
+| `ctrl_*` budget 1,050 ps | setup at SS, hold at FF | inputs +900.4 / +5.7 ps, outputs +950.2 / +56.6 ps | r26, worst paths | inputs +898.0 / +5.1 ps, outputs +982.2 / +54.6 ps |
+| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF | r26, slack | |
+| starting utilization | 52% | 53.0% routed by sign-off's cell area (8,192 um2 and the macros), within the floorplan check's 50 to 56% | r26 | 51.9% at the floorplan (r02), 53.9% routed |
+| outline and pins | die at most 46,550 um2, release 1.1's pins | 305.10 x 152.55 um = 46,543 um2; abstract pins equal to release 1.1's in name, order, layer and shape | r26, r27, `make lp-lef-pins` | |
+| SLVT share | at most 28% of cells | 5.2% of 52,014, spares apart | r26, `make lp-checks` | 3.9% |
+| layers and grid | nothing above M7; M7 at most 25%, M6 at most 15% of tracks | M1 to M7 only, grid as release 1.0's | r26, `make lp-checks` | |
+| static IR drop | at most 3% per rail, 1.5 mW per SRAM | 0.55% VDD, 0.57% VSS (estimate) | r26, ir | 1.11% VDD, 1.08% VSS |
+| total power | `power_mw` at most 65.0 mW on the workload at TT | 56.42 mW, of which 44.0 mW rest on the SRAM model (estimate) | r26, power, goals | 107.8 mW |
+| logic power | all but the 22 macros at most 15.0 mW | 12.40 mW, spares 0.00 mW | r26, `make lp-power-split` | 20.43 mW (r22) |
+| clock insertion | the two clocks' flops within 15 ps at SS after routing | `core_clk` 277.3 ps, `ctrl_clk` 281.7 ps, 4.4 ps apart; gated flops 278.7 ps, free 275.4 ps | r26, `make lp-clock-insertion` | |
+| measurement time | `measurement_cycles x engines <= 64,000` | 26,934 x 2 = 53,868 | r26, bench | |
+| size | about 48,000 instances | 41,154 cells and 22 macros at synthesis, 52,014 routed, spares apart | r26, size | 47,673 cells and 22 macros at synthesis of the changed copy |
+| spare cells | a spare of each kind within 25 um of wire of every function cell, every channel with its group | 56 groups of 15 cells (840, 104.5 um2, 0.23% of the core), worst 23.87 um placed and final, one group in each of the 15 channel fences | r26, `make lp-spare-check-placed lp-spare-check-final` | none |
+| DRC, LVS, routing | no marker | 0 router violations, lvs passes, drc clean on sign-off's draw of 100 windows | r26 | drc clean on 13 draws, 312 of 496 windows |
+| hand-off | views checked as release 1.0's | SDC read back within 0.29 ps of sign-off in both modes at SS, TT and FF; timing views within -1.2 to +6.6 ps of flat timing | r27, `make lp-handoff lp-views` | |
+| function | release 1.1's at every port, cycle for cycle | every unit proved against 1.1's, the top compared in lockstep; bench 12 of 12 on RTL and netlists | r26, `make lp-units`, bench, gatesim | |
 
-The figures come from r24/r25, commit b8b1e2e. The targets of the other implementations and
-release 1.3's power split are in [Uzhhorod-BSC releases](doc/release.rst).
+The layout and sign-off figures come from run r26 and the release run r27, a fresh clone of
+commit 2c2dff6, which gave the same low-power DEF.The targets of the other implementations and
+release 1.3's are in [Uzhhorod-BSC releases](doc/release.rst).
 
 ## Implementations
 
 | implementation | configuration | release | last release run | layout picture |
 |---|---|---|---|---|
-| release 1.0 | `signoff/bsc.toml` | 1.0 (run r11) | r24, SIGNOFF PASS, final DEF unchanged | `doc/bsc_layout.png` |
-| release 1.1, ECO 1 on 1.0 | `signoff/bsc_eco1.toml` | 1.1 (runs r17, r18) | r24, SIGNOFF PASS, final DEF unchanged | `doc/bsc_eco1_layout.png` |
-| speed grade 983.04 MHz | `signoff/bsc_983.toml` | 1.2 (run r21) | r24, SIGNOFF PASS, final DEF unchanged | `doc/bsc_983_layout.png` |
-| low-power, tape-out base | `signoff/bsc_lp.toml` | 1.3 (runs r24, r25); 1.4 adds spare cells to its layout | r24, SIGNOFF PASS; views checked in r25 | `doc/bsc_lp_layout.png` |
+| release 1.0 | `signoff/bsc.toml` | 1.0 (run r11) | r27, SIGNOFF PASS, final DEF unchanged | `doc/bsc_layout.png` |
+| release 1.1, ECO 1 on 1.0 | `signoff/bsc_eco1.toml` | 1.1 (runs r17, r18) | r27, SIGNOFF PASS, final DEF unchanged | `doc/bsc_eco1_layout.png` |
+| speed grade 983.04 MHz | `signoff/bsc_983.toml` | 1.2 (run r21) | r27, SIGNOFF PASS, final DEF unchanged | `doc/bsc_983_layout.png` |
+| low-power, tape-out base | `signoff/bsc_lp.toml` | 1.3 (runs r24, r25); 1.4 with spare cells (run r27) | r27, SIGNOFF PASS; views checked | `doc/bsc_lp_layout.png`, `doc/bsc_lp_spares.png` |
 
 ## Open items
 
 The full text of each item is in [Uzhhorod-BSC releases, section "Open items"](doc/release.rst).
 
-- DRC runs on samples of 100 of the 496 windows, and the low-power draws covered 286 (run r25).
+- DRC runs on samples of 100 of the 496 windows; on release 1.4's layout only sign-off's own draw ran (run r27).
 - The SRAM macro has a typical-only Liberty view, so its paths, the power and the IR drop are estimates.
 - The IR figure holds only if the top level ties all 26 M7 straps of each rail along the strap.
 - Glitch power is left out.
 - The netlist equivalence proofs compare at ports and macro pins, not register by register.
 - Mutant survivor 107 (bank 7's `rd_pending` reset to 1) is unproven, and `tb/pending` explains the others.
-- Global route ends with 8 gcell edges one track over the derated capacity (run r23).
+- Global route ends with 7 gcell edges one track over the derated capacity (run r26).
 - The low-power top is compared with release 1.1's in lockstep, not proved.
-- Clock insertion is about 60 ps longer than release 1.1's, which the top level must balance.
+- Clock insertion is about 40 ps longer than release 1.1's, which the top level must balance.
+- The chain-balance rule for a fix that stitches spare flops has no test until the first metal-only fix.
 - `ctrl_irq` under a core reset alone is checked only where a run has an interrupt enabled.
 - The ECO stage pairs registers by name and stops on a change that renames or moves one.
 
