@@ -148,5 +148,6 @@ runs two streams side by side, and neither remakes the other's stamps.
 
 Release 1.0's mutants and the speed grade's mutants, flow, unit proofs and even-distance check
 run in ``make signoff`` only, because their RTL no longer changes. A fresh clone of commit
-50cfc99 with an empty ``HOME`` on 8 threads took 15 min 22 s, and the same checks one after
-another took about 25 minutes (run r25).
+b4b1420 with an empty ``HOME`` on 8 threads took 16 min 13 s with the spare checks in the
+second stream (run r27; commit 50cfc99 took 15 min 22 s in run r25, and the same checks one
+after another took about 25 minutes).

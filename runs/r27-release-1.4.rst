@@ -78,4 +78,10 @@ Not run
 -------
 
 - DRC draws with seeds on the new layout; only sign-off's own draw of 100 windows ran.
-- CI ran afterwards in a clone of its own (see the README's build note for the timing).
+CI
+--
+
+``.ci/run`` in a fresh clone of commit b4b1420, with an empty ``HOME`` and the build folder
+emptied, passed in 973 s (16 min 13 s; run r25: 15 min 22 s). The low-power stream now also runs
+the tie-net and spare-flop faults of the placed and floorplan checks, the spare check on the
+placed database (worst 23.87 um) and its three bad layouts.
