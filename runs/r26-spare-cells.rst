@@ -88,7 +88,8 @@ Stages against release 1.3
      - 51,702, none
 
 No function cell group was moved: the spares take free sites next to where the timed placement
-put the cells, and detailed placement displaced them by 0.4 um on average. The same 47,113
+put the cells. Detailed placement moved cells by 0.4 um on average and 23,935 um in all,
+against 23,730 um in release 1.3, the largest move 51.9 um in both. The same 47,113
 function cells came out of the placement repair.
 
 The tree builder drew eight levels for ``core_clk`` where release 1.3 had seven.
