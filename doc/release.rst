@@ -78,9 +78,9 @@ or rests on an estimate.
   clock-pin term the macro gates cut by 43.1 mW. Only the logic part (12.40 mW in run r26) is
   independent of it. Clock insertion is about 40 ps longer than release 1.1's, which the top
   level must balance (Uzhhorod-BSC integration notes, section "Low-power implementation
-  (releases 1.3 and 1.4)"). On release 1.4's layout only sign-off's own DRC draw of 100 windows
-  ran, with no judged marker (runs r26, r27); the draws of run r25 (286 of 496 windows) were on
-  release 1.3's layout. Global route ends with 7 gcell edges one track over (run r26), and its
+  (releases 1.3 and 1.4)"). On release 1.4's layout sign-off's DRC draws (default and seeds 1
+  to 4) covered 237 of its 496 windows with no judged marker, and the others are unchecked (run
+  r28); the draws of run r25 (286 windows) were on release 1.3's layout. Global route ends with 7 gcell edges one track over (run r26), and its
   gate-level runs take four times the speed grade's time in sign-off's simulator (run r23).
 - Low-power implementation, release 1.4: the chain-balance rule for a fix that stitches spare
   flops (plan, "Using a spare") has no test until the first metal-only fix. The spare check's
@@ -161,8 +161,9 @@ tree one level lower and hold at their inputs costs 471 more buffers (run r26).
 Known limits of 1.4
 ~~~~~~~~~~~~~~~~~~~
 
-- Only sign-off's own DRC draw of 100 windows ran on the new layout. The nine draws of run r25
-  covered release 1.3's layout, whose cells and wires differ.
+- Five DRC draws (default and seeds 1 to 4) covered 237 of the new layout's 496 windows with no
+  judged marker (run r28). The other windows are unchecked. The nine draws of run r25 covered
+  release 1.3's layout, whose cells and wires differ.
 - The chain-balance rule for a fix that stitches spare flops is planned (plan, "Using a spare")
   but has no test yet, since no metal-only fix exists.
 - The hand-off of release 1.1 and the speed grade was not rebuilt, since their layouts and

@@ -77,7 +77,8 @@ r24.
 Not run
 -------
 
-- DRC draws with seeds on the new layout; only sign-off's own draw of 100 windows ran.
+- DRC draws with seeds on the new layout; only sign-off's own draw of 100 windows ran here.
+  Four seeds ran afterwards in the working tree on the same DEF (run r28).
 CI
 --
 

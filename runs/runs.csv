@@ -26,3 +26,4 @@ r24,2026-12-24,b8b1e2e,release,64.0,0,6.5,8,0,8088,51732,release 1.3 from a fres
 r25,2026-12-24,50cfc99,handoff,64.0,0,6.5,,,,,low-power hand-off views from the release clone: SDC read back within 0.67 ps in both modes at SS TT FF once the writer and check read ICG views without the GCLK arc condition (shift SS hold +21.02 as sign-off; r24 +24.10); views within -1.3/+6.1 ps of flat timing; CI in two streams 15 min 22 s from a fresh clone; lp DRC draws default and seeds 1-8 cover 286 of 496 windows with no judged marker
 r26,2026-12-24,2c2dff6,signoff,85.5,0,5.7,7,0,8192,52014,low-power layout with 56 spare groups (840 cells 104.5 um2 apart from the cell count): SIGNOFF PASS of bsc_lp with 29 checks; spare check worst 23.87 um placed and final (limit 25); 56.42 mW (logic 12.40); clocks 4.4 ps apart; 1269 hold buffers on SRAM inputs (r23 798) after an 8-level tree
 r27,2026-12-24,2c2dff6,release,85.5,0,5.7,7,0,8192,52014,release 1.4 from a fresh clone in 188 min: SIGNOFF PASS with the release bars for bsc (29) bsc_eco1 (30) bsc_983 (29) and bsc_lp (29); DEFs of 1.0 1.1 and the grade unchanged and the low-power DEF as r26; own scripts pass on all four incl. spare check and its bad layouts; lp hand-off SDC read back within 0.29 ps and views within -1.2/+6.6 ps of flat timing
+r28,2026-12-24,37ae8d1,drc,,,,,0,,,release 1.4 low-power layout: sign-off's DRC with seeds 1-4 beside the default draw covers 237 of 496 windows with no judged marker

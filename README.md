@@ -46,7 +46,7 @@ another run) where they differ.
 | measurement time | `measurement_cycles x engines <= 64,000` | 26,934 x 2 = 53,868 | r26, bench | |
 | size | about 48,000 instances | 41,154 cells and 22 macros at synthesis, 52,014 routed, spares apart | r26, size | 47,673 cells and 22 macros at synthesis of the changed copy |
 | spare cells | a spare of each kind within 25 um of wire of every function cell, every channel with its group | 56 groups of 15 cells (840, 104.5 um2, 0.23% of the core), worst 23.87 um placed and final, one group in each of the 15 channel fences | r26, `make lp-spare-check-placed lp-spare-check-final` | none |
-| DRC, LVS, routing | no marker | 0 router violations, lvs passes, drc clean on sign-off's draw of 100 windows | r26 | drc clean on 13 draws, 312 of 496 windows |
+| DRC, LVS, routing | no marker | 0 router violations, lvs passes, drc clean on five draws covering 237 of 496 windows | r26, r28 | drc clean on 13 draws, 312 of 496 windows |
 | hand-off | views checked as release 1.0's | SDC read back within 0.29 ps of sign-off in both modes at SS, TT and FF; timing views within -1.2 to +6.6 ps of flat timing | r27, `make lp-handoff lp-views` | |
 | function | release 1.1's at every port, cycle for cycle | every unit proved against 1.1's, the top compared in lockstep; bench 12 of 12 on RTL and netlists | r26, `make lp-units`, bench, gatesim | |
 
@@ -67,7 +67,7 @@ release 1.3's are in [Uzhhorod-BSC releases](doc/release.rst).
 
 The full text of each item is in [Uzhhorod-BSC releases, section "Open items"](doc/release.rst).
 
-- DRC runs on samples of 100 of the 496 windows; on release 1.4's layout only sign-off's own draw ran (run r27).
+- DRC runs on samples of 100 of the 496 windows; five draws cover 237 of them on release 1.4's layout (run r28).
 - The SRAM macro has a typical-only Liberty view, so its paths, the power and the IR drop are estimates.
 - The IR figure holds only if the top level ties all 26 M7 straps of each rail along the strap.
 - Glitch power is left out.
