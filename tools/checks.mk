@@ -48,3 +48,9 @@ xcheck_netlist_command = cd $(ROOT) && $(POPPY) sim -f $(XCHECK_DIR)/netlist.f $
 lp_bench_command = cd $(ROOT) && $(POPPY) sim $(addprefix $(1)/,$(notdir $(LP_RTL_FILES))) $(ROOT)/lp/icg_model.v \
   $(LP_SRC)/tb/models/fakeram_256x64.sv $(LP_SRC)/tb/bsc_tb.sv --top bsc_tb --seed 1 --threads 2 \
   +test=$(2) +cases=$(LP_SRC)/tests/cases +period_ns=1.16257
+
+# One bench run of a copy's RTL with its own bench, model of the macro and cases:
+# $(call eco2_bench_command,SOURCE_FOLDER,TEST).
+eco2_bench_command = cd $(ROOT) && $(POPPY) sim $(addprefix $(1)/rtl/,$(notdir $(LP_RTL_FILES))) $(ROOT)/lp/icg_model.v \
+  $(1)/tb/models/fakeram_256x64.sv $(1)/tb/bsc_tb.sv --top bsc_tb --seed 1 --threads 2 \
+  +test=$(2) +cases=$(1)/tests/cases +period_ns=1.16257
