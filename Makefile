@@ -1209,3 +1209,119 @@ lp-units: lp-src platform
 lp-units-bad: lp-src platform
 	$(LP_UNITS_BAD)
 
+
+# METAL-ONLY ECO 2 (release 1.5)
+# Release 1.4's function with the control port's read/write alternation and ID version 3. The
+# source is the low-power copy with eco/eco2.patch on top; rtl/, lp/ and the bench stay as they are.
+ECO2_DIR       ?= $(BUILD)/eco2
+ECO2_SRC        = $(ECO2_DIR)/src
+ECO2_PATCH     ?= eco/eco2.patch
+ECO2_RTL_FILES  = $(addprefix $(ROOT)/,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ROOT)/eco/eco2.design.json'))['files']))"))
+
+.PHONY: eco2-src eco2-bench
+
+eco2-src: $(ECO2_SRC)/.done
+
+$(STAMP_DIR)/eco2-src: $(LP_SRC)/.done $(ECO2_PATCH) FORCE
+	+$(call write_stamp,eco2 $(ECO2_PATCH),,$(ECO2_SRC)/.done)
+
+$(ECO2_SRC)/.done: $(STAMP_DIR)/eco2-src
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp -r $(LP_SRC)/rtl $(LP_SRC)/tb $(LP_SRC)/model $(LP_SRC)/tests $(ECO2_SRC)/
+	patch -p1 -s -d $(ECO2_SRC) < $(ECO2_PATCH)
+	cd $(ECO2_SRC) && find . -type f ! -name .done | LC_ALL=C sort | xargs sha256sum > .done
+
+
+# ECO 2 SYNTHESIS
+# The patched RTL through the same synthesis, for sign-off's equivalence and the net list check.
+ECO2_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO2_DIR) RTL_FILES="$(ECO2_RTL_FILES)" \
+  IR_LIMITS=signoff/bsc_lp.limits.toml SIM_CELL_MODELS=$(ROOT)/lp/icg_model.v EQUIV_REF_GROUPS=SEQ
+
+.PHONY: eco2-synth eco2-netlist-check eco2-route eco2-final eco2
+
+eco2-synth: eco2-src
+	+$(ECO2_MAKE) synth
+
+# ECO 2 NET LIST
+# The base's final netlist with the net list's connections must equal the patched RTL's synthesis
+# register by register, the used spare flop standing for last_write and the other spare flops
+# unused. A net list without the ID tap must fail.
+ECO2_NETS       = eco/eco2_nets.txt
+ECO2_BASE       = $(LP_DIR)/bsc/orfs/results/asap7/bsc/base
+ECO2_SYNTH      = $(ECO2_DIR)/bsc/synth/bsc.v
+ECO2_LIBS       = $(subst $(PLATFORM_DIR),$(LP_DIR)/platform/asap7_m7,$(ECO_LIBS))
+ECO2_NET_CHECK  = $(ECO2_DIR)/net_check
+ECO2_PAIR       = spare_8_dff0=u_ctrl_axi.last_write$$_DFFE_PP_
+eco2_net_check  = $(PYTHON) flow/eco2_netlist.py --base $(LP_FINAL)/bsc.v --nets $(1) --out $(2)/bsc.v && \
+  $(PYTHON) flow/eco_diff.py --old $(2)/bsc.v --new $(ECO2_SYNTH) $(addprefix --lib ,$(ECO2_LIBS)) \
+    --pair '$(ECO2_PAIR)' --spares spare_ --expect-equal --work $(2)/work --tcl $(2)/unused.tcl --report $(2)/report.txt
+
+eco2-netlist-check: eco2-synth
+	rm -rf $(ECO2_NET_CHECK)
+	mkdir -p $(ECO2_NET_CHECK)/bad
+	$(call eco2_net_check,$(ECO2_NETS),$(ECO2_NET_CHECK))
+	grep -v "spare_52_" $(ECO2_NETS) > $(ECO2_NET_CHECK)/bad/nets.txt
+	if $(call eco2_net_check,$(ECO2_NET_CHECK)/bad/nets.txt,$(ECO2_NET_CHECK)/bad) > $(ECO2_NET_CHECK)/bad/log 2>&1; then \
+	  echo "eco2-netlist-check: a net list without the ID tap passed"; exit 1; fi
+	grep -A1 "^changed:" $(ECO2_NET_CHECK)/bad/log
+
+# ECO 2 ROUTE
+# Three sessions on release 1.4's final database: the change with its net listing (stops on a
+# touched net with V5 to M7 shapes), the routing session in a scratch database where every other
+# net is fixed special wiring, and the transfer of the new wires. Only the changed nets may then
+# differ from the base DEF, and V5, M6, V6 and M7 not at all.
+ECO2_ROUTE := $(ECO2_DIR)/route
+ECO2_PLATFORM = $(LP_DIR)/platform/asap7_m7
+
+eco2-route: $(ECO2_ROUTE)/bsc.def
+
+$(STAMP_DIR)/eco2-route: $(ECO2_NETS) $(LP_FINAL)/bsc.def flow/eco2.tcl flow/eco2_route.tcl flow/eco2_load.tcl \
+                         flow/eco2_wires.tcl flow/eco2_def_diff.py $(FLOW_SDC) FORCE
+	+$(call write_stamp,$(LAYOUT_SETTINGS),$(ECO2_BASE)/6_final.odb,$(ECO2_ROUTE)/bsc.def)
+
+$(ECO2_ROUTE)/bsc.def: $(STAMP_DIR)/eco2-route
+	rm -rf $(ECO2_ROUTE)
+	mkdir -p $(ECO2_ROUTE)
+	BASE_ODB=$(ECO2_BASE)/6_final.odb NETS=$(ECO2_NETS) TOUCHED=$(ECO2_ROUTE)/touched.txt \
+	  OUT_ODB=$(ECO2_ROUTE)/patched.odb OUT_DEF=$(ECO2_ROUTE)/patched.def \
+	  $(layout_session) flow/eco2.tcl > $(ECO2_ROUTE)/eco2.log 2>&1 || (tail -20 $(ECO2_ROUTE)/eco2.log; exit 1)
+	grep "^eco2:" $(ECO2_ROUTE)/eco2.log
+	FLOW_DIR=$(ROOT)/flow PLATFORM_DIR=$(ECO2_PLATFORM) SDC=$(FLOW_SDC) DEF=$(ECO2_ROUTE)/patched.def \
+	  TOUCHED=$(ECO2_ROUTE)/touched.txt WIRES=$(ECO2_ROUTE)/wires.txt DRC_REPORT=$(ECO2_ROUTE)/drc.rpt \
+	  $(layout_session) flow/eco2_route.tcl > $(ECO2_ROUTE)/route.log 2>&1 || (tail -20 $(ECO2_ROUTE)/route.log; exit 1)
+	grep "^eco2_route:\|GRT-0019\|DRT-0199\|LAYER M" $(ECO2_ROUTE)/route.log | tail -12
+	test ! -s $(ECO2_ROUTE)/drc.rpt || { echo "eco2-route: the router left violations"; exit 1; }
+	FLOW_DIR=$(ROOT)/flow PATCHED_ODB=$(ECO2_ROUTE)/patched.odb WIRES=$(ECO2_ROUTE)/wires.txt \
+	  TOUCHED=$(ECO2_ROUTE)/touched.txt OUT_ODB=$(ECO2_ROUTE)/eco.odb OUT_DEF=$(ECO2_ROUTE)/eco.def \
+	  $(layout_session) flow/eco2_load.tcl > $(ECO2_ROUTE)/load.log 2>&1 || (tail -20 $(ECO2_ROUTE)/load.log; exit 1)
+	$(PYTHON) flow/eco2_def_diff.py --start $(LP_FINAL)/bsc.def --eco $(ECO2_ROUTE)/eco.def \
+	  --touched $(ECO2_ROUTE)/touched.txt --out $(ECO2_ROUTE)/def_diff.txt
+	cp $(ECO2_ROUTE)/eco.def $@
+
+# ECO 2 FINAL
+# The flow's final stage on the ECO database, its timing report and its picture.
+ECO2_FINAL := $(ECO2_DIR)/final
+
+eco2-final: $(ECO2_FINAL)/bsc.gds
+
+$(STAMP_DIR)/eco2-final: $(ECO2_ROUTE)/bsc.def flow/read_layout.tcl flow/report_layout.tcl flow/final_image.tcl \
+                         $(FLOW_SDC) FORCE
+	+$(call write_stamp,$(LAYOUT_SETTINGS),$(ECO2_ROUTE)/eco.odb $(LP_DIR)/bsc/orfs/results/asap7/bsc/base/5_route.sdc,$(ECO2_FINAL)/bsc.gds)
+
+$(ECO2_FINAL)/bsc.gds: $(STAMP_DIR)/eco2-final
+	rm -rf $(ECO2_DIR)/orfs $(ECO2_FINAL)
+	mkdir -p $(ECO2_ORFS_RESULTS) $(ECO2_FINAL)
+	cp $(ECO2_BASE)/1_2_yosys.v $(ECO2_BASE)/1_2_yosys.sdc $(ECO2_BASE)/5_route.sdc $(ECO2_ORFS_RESULTS)/
+	cp $(ECO2_ROUTE)/eco.odb $(ECO2_ORFS_RESULTS)/5_route.odb
+	$(eco2_orfs_command) finish
+	cp $(ECO2_ORFS_RESULTS)/6_final.def $(ECO2_FINAL)/bsc.def
+	cp $(ECO2_ORFS_RESULTS)/6_final.v $(ECO2_FINAL)/bsc.v
+	PLATFORM_DIR=$(ECO2_PLATFORM) DEF=$(ECO2_FINAL)/bsc.def SDC=$(FLOW_SDC) PARASITICS=extracted SPEF=$(ECO2_FINAL)/bsc.spef \
+	  openroad -threads $(THREADS) -exit flow/report_layout.tcl > $(ECO2_FINAL)/timing.rpt 2>&1 \
+	  || (tail -20 $(ECO2_FINAL)/timing.rpt; exit 1)
+	PLATFORM_DIR=$(ECO2_PLATFORM) DEF=$(ECO2_FINAL)/bsc.def IMAGE=$(ECO2_FINAL)/bsc.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui flow/final_image.tcl > $(ECO2_FINAL)/image.log 2>&1
+	cp $(ECO2_ORFS_RESULTS)/6_final.gds $@
+
+eco2: $(ECO2_FINAL)/bsc.gds

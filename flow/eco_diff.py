@@ -968,6 +968,12 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the solver's files")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--pair", action="append", default=[],
+                        help="OLD=NEW: a register of the old netlist that stands for a renamed one")
+    parser.add_argument("--expect-equal", action="store_true",
+                        help="fail on any changed or new register instead of writing a patch")
+    parser.add_argument("--spares", default=None,
+                        help="prefix of old registers that the new netlist may lack (unused spare flops)")
     args = parser.parse_args()
 
     cells = read_liberty(args.lib)
@@ -978,6 +984,13 @@ def main():
         unknown = [cell for cell in unknown if not re.match(r"(TAPCELL|FILLER|DECAP)", cell)]
         if unknown:
             raise SystemExit(f"eco_diff: cells without Liberty in {netlist.path}: {' '.join(unknown[:10])}")
+
+    # A renamed register takes the new name in the old netlist, so both sides share its state.
+    renamed = dict(pair.split("=", 1) for pair in args.pair)
+    for old_name, new_name in renamed.items():
+        if old_name not in old.instances or new_name not in new.instances:
+            raise SystemExit(f"eco_diff: pair {old_name}={new_name} names no cell on one side")
+        old.instances[new_name] = old.instances.pop(old_name)
 
     leaf = make_leaves(args.words, args.seed)
     old_sim = Simulation(old, cells, args.words, leaf)
@@ -1013,6 +1026,8 @@ def main():
             for position, bit in enumerate(bits):
                 pairs.append((f"macro {name}/{pin}[{len(bits) - 1 - position}]", old_pins[pin][position], bit))
     dropped = sorted(name for name in old_sim.registers if name not in new_sim.registers)
+    spares = [name for name in dropped if args.spares and name.startswith(args.spares)]
+    dropped = [name for name in dropped if name not in spares]
 
     # QUERY
     # ABC proves the pairs that stayed equal. Of the rest, a difference is shown by simulation
@@ -1045,6 +1060,9 @@ def main():
     lines += ["  " + name for name in undecided]
     lines.append(f"new registers: {len(added)}")
     lines += ["  " + name for name in added]
+    lines.append(f"registers paired by name given: {len(renamed)}")
+    lines += [f"  {old_name} = {new_name}" for old_name, new_name in renamed.items()]
+    lines.append(f"unused spare flops of the old netlist: {len(spares)}")
     lines.append(f"registers of the old netlist that the new one lacks: {len(dropped)}")
     lines += ["  " + name for name in dropped]
     outside = [name for name in changed if name.startswith(("port ", "macro "))]
@@ -1052,6 +1070,14 @@ def main():
         print("\n".join(lines))
         raise SystemExit("eco_diff: undecided pairs, changed ports or macro pins, or dropped registers; "
                          "this ECO takes changed and new registers alone")
+
+    if args.expect_equal:
+        with open(args.report, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        print("\n".join(lines))
+        if changed or added:
+            raise SystemExit("eco_diff: the netlists differ in the registers listed above")
+        return
 
     # NEW CONES
     patch = Patch(old, new, cells, old_sim, new_sim, old_hash, new_hash, prover, args.prefix)
