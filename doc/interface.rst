@@ -268,9 +268,8 @@ Control port
 
 The AXI4-Lite slave runs on ``ctrl_clk`` and handles one access at a time. It waits for
 both ``ctrl_awvalid`` and ``ctrl_wvalid`` before it accepts a write, and takes both in the
-same cycle. When a read and a write are both waiting, the write goes first. Every access is
-32 bits wide, and ``addr[1:0]`` is ignored. Responses are OKAY (0) or SLVERR (2). Read data
-is 0 with SLVERR.
+same cycle. Every access is 32 bits wide, and ``addr[1:0]`` is ignored. Responses are OKAY
+(0) or SLVERR (2). Read data is 0 with SLVERR.
 
 An access leads to SLVERR, with no effect, when
 
@@ -279,6 +278,34 @@ An access leads to SLVERR, with no effect, when
 - a configuration write holds an illegal value (section "Registers"),
 - a window rule below rejects it,
 - the core is reset while the access is in flight.
+
+A write and a read meet when both are waiting in a cycle in which the slave is idle and
+ready to take an access. A write is waiting only once both ``ctrl_awvalid`` and
+``ctrl_wvalid`` are high. From release 1.5 the slave takes the two kinds in turn, and the
+access taken first at a meeting depends on the last access it took, alone or at a meeting:
+
+.. list-table::
+   :header-rows: 1
+
+   * - last access taken
+     - release 1.5
+     - releases 1.0 to 1.4
+   * - a write
+     - the read
+     - the write
+   * - a read
+     - the write
+     - the write
+   * - none since ``ctrl_rst_n`` was released
+     - the write
+     - the write
+   * - a write or a read, then ``core_rst_n`` alone
+     - as for that access without the reset
+     - the write
+
+In release 1.5 a read that waits beside a run of back-to-back writes is therefore taken after
+at most one more write, and a write and a read that are offered again after each response
+alternate. A core reset does not change the order.
 
 Register map
 ~~~~~~~~~~~~
@@ -294,8 +321,9 @@ Register map
    * - 0x0000
      - ``ID``
      - RO
-     - 0xB5C0_02nn
-     - [31:16] 0xB5C0, [15:8] version (2 from release 1.1, 1 in release 1.0), [7:0] ``BUTTERFLY_ENGINES``
+     - 0xB5C0_03nn
+     - [31:16] 0xB5C0, [15:8] version (3 from release 1.5, 2 in releases 1.1 to 1.4, 1 in release
+       1.0), [7:0] ``BUTTERFLY_ENGINES``, so release 1.5 reads 0xB5C0_0302 with two engines
    * - 0x0004
      - ``STATUS``
      - RO
@@ -501,12 +529,13 @@ synchronizers, the registered reset tree and the handshake between the domains.
 - keeps ``ctrl_awready``, ``ctrl_wready`` and ``ctrl_arready`` low until the clear has
   finished;
 - completes a control access that the slave had accepted with SLVERR;
-- does not clear the twiddle memory or the slave's staged low half.
+- does not clear the twiddle memory, the slave's staged low half or its record of the last
+  access taken (section "Control port").
 
 ``ctrl_rst_n`` alone:
 
-- clears the AXI slave: its state, staged low half and kept high half, and holds ``ctrl_irq``
-  low as given below;
+- clears the AXI slave: its state, staged low half, kept high half and record of the last
+  access taken, and holds ``ctrl_irq`` low as given below;
 - drops ``ctrl_awready``, ``ctrl_wready``, ``ctrl_arready``, ``ctrl_bvalid`` and
   ``ctrl_rvalid`` in the first cycle in which the flag is low;
 - lets an access in flight in the core complete there; its response is dropped;

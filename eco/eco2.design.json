@@ -64,7 +64,7 @@
       "+test=backpressure +cases=build/eco2/src/tests/cases",
       "+test=late +cases=build/eco2/src/tests/cases",
       "+test=core_reset +cases=build/eco2/src/tests/cases",
-      "+test=ctrl_reset +cases=build/eco2/src/tests/cases",
+      "+test=ctrl_reset +then=order_burst,order_alternate,order_ctrl_reset,order_reset_after_write,order_core_reset,id_version +cases=build/eco2/src/tests/cases",
       "+test=both_reset +verilator+rand+reset+2 +verilator+seed+7 +cases=build/eco2/src/tests/cases",
       "+test=windows +then=best +cases=build/eco2/src/tests/cases",
       "+test=sweep +cases=build/eco2/src/tests/cases"
