@@ -6,6 +6,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import eco_nets  # noqa: E402
+
 UTILIZATION = (50.0, 56.0)          # percent, cells and macros over the core
 ASPECT = 2.0                        # width over height
 ASPECT_TOLERANCE = 0.02
@@ -530,7 +533,7 @@ def tied_spare(design, netlist, name):
     return True
 
 
-def check_chains(design, netlist, path):
+def check_chains(design, netlist, path, base_path=None, spare_stitches=None):
     flops = sorted(name for name, component in design["components"].items() if component["master"].startswith("SDFH"))
     spares = [name for name in flops if tied_spare(design, netlist, name)]
     scan_flops = sorted(set(flops) - set(spares))
@@ -566,15 +569,58 @@ def check_chains(design, netlist, path):
             problems.append(f"chain {chain} holds {len(strays)} flops not on {clock}, such as {strays[0]}")
         problems += check_links(netlist, chain, flops)
 
-    core_lengths = [len(chains.get(chain, [])) for chain in range(CHAINS) if chain != CTRL_CHAIN]
-    if max(core_lengths) - min(core_lengths) > 1:
-        problems.append(f"core chains from {min(core_lengths)} to {max(core_lengths)} flops")
+    if base_path is None:
+        core_lengths = [sum(1 for flop in chains.get(chain, []) if not SPARE.match(flop[3]))
+                        for chain in range(CHAINS) if chain != CTRL_CHAIN]
+        if max(core_lengths) - min(core_lengths) > 1:
+            problems.append(f"core chains from {min(core_lengths)} to {max(core_lengths)} flops, stitched spares aside")
+        rule = ""
+    else:
+        if not os.path.exists(base_path):
+            raise InputError(f"no base chain file {base_path}")
+        problems += check_growth(chains, read_chains(base_path), spare_stitches)
+        rule = ", each the base's chain with its stitched spares"
     problems += check_scan_enable(design, netlist, scan_flops)
 
     lengths = "/".join(str(len(chains.get(chain, []))) for chain in range(CHAINS))
     aside = f", {len(spares)} tied spare flops set aside"
-    return not problems, f"{len(chains)} chains of {lengths} flops{aside}" + (": " + "; ".join(problems) if problems else
-                                                                               ", each on one clock, linked as listed")
+    used = sorted(eco_nets.plain(name) for name in scan_flops if SPARE.match(name))
+    if used:
+        aside += f", {len(used)} in use as scan flops ({', '.join(used[:4])}{', ...' if len(used) > 4 else ''})"
+    verdict = "; ".join(problems) if problems else f"{rule}, each on one clock, linked as listed"
+    return not problems, f"{len(chains)} chains of {lengths} flops{aside}" + (": " if problems else "") + verdict
+
+
+# A fix on a base keeps each base chain in its order and adds exactly the spare flops that the
+# net list stitches into it.
+def check_growth(chains, base, stitched):
+    problems = []
+    if sorted(base) != sorted(chains):
+        problems.append(f"chains {sorted(chains)}, the base has {sorted(base)}")
+    listed = {eco_nets.plain(flop[3]) for flops in chains.values() for flop in flops}
+    missing = sorted(set(stitched) - listed)
+    if missing:
+        problems.append(f"{len(missing)} spare flops stitched by the net list are on no chain, such as {missing[0]}")
+    for chain, flops in sorted(chains.items()):
+        names = [eco_nets.plain(flop[3]) for flop in flops]
+        base_names = [eco_nets.plain(flop[3]) for flop in base.get(chain, [])]
+        added = [name for name in names if name in stitched]
+        if len(names) != len(base_names) + len(added):
+            problems.append(f"chain {chain} holds {len(names)} flops, not {len(base_names) + len(added)} "
+                            f"(the base's {len(base_names)} and {len(added)} stitched)")
+        strays = [name for name in names if SPARE.match(name) and name not in stitched]
+        if strays:
+            problems.append(f"chain {chain} holds {len(strays)} spare flops that the net list does not stitch, "
+                            f"such as {strays[0]}")
+        kept = [name for name in names if not SPARE.match(name)]
+        if kept != base_names:
+            index = next((index for index, (a, b) in enumerate(zip(kept, base_names)) if a != b),
+                         min(len(kept), len(base_names)))
+            found = kept[index] if index < len(kept) else "the end"
+            wanted = base_names[index] if index < len(base_names) else "the end"
+            problems.append(f"chain {chain} departs from the base at function flop {index}: "
+                            f"{found} where the base has {wanted}")
+    return problems
 
 
 # Each flop's line says whether its value arrives inverted at the next SI or at scan_out: the
@@ -643,7 +689,11 @@ def main():
     parser.add_argument("--lef", nargs="+", default=None, help="technology and macro LEFs")
     parser.add_argument("--pin-order", default="flow/pin_order.txt")
     parser.add_argument("--chains", default="build/bsc/place/scan_chains.txt")
+    parser.add_argument("--base-chains", help="for a metal-only fix, the chain file of its base")
+    parser.add_argument("--eco-nets", help="for a metal-only fix, its net list")
     args = parser.parse_args()
+    if (args.base_chains is None) != (args.eco_nets is None):
+        parser.error("--base-chains and --eco-nets go together")
 
     results = []
     try:
@@ -663,8 +713,9 @@ def main():
         results.append(("channels", *check_channels(design, lef, boxes)))
         results.append(("layers", *check_layers(design, lef)))
         results.append(("slvt", *check_slvt(design, lef)))
-        results.append(("scan", *check_chains(design, netlist, args.chains)))
-    except InputError as error:
+        spare_stitches = eco_nets.stitched_flops(eco_nets.read_nets(args.eco_nets)) if args.eco_nets else None
+        results.append(("scan", *check_chains(design, netlist, args.chains, args.base_chains, spare_stitches)))
+    except (InputError, eco_nets.NetListError) as error:
         results.append(("input", False, str(error)))
 
     for name, good, text in results:
