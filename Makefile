@@ -1232,6 +1232,36 @@ $(ECO2_SRC)/.done: $(STAMP_DIR)/eco2-src
 	patch -p1 -s -d $(ECO2_SRC) < $(ECO2_PATCH)
 	cd $(ECO2_SRC) && find . -type f ! -name .done | LC_ALL=C sort | xargs sha256sum > .done
 
+# ECO 2 BENCH
+# The bench's cases of the change, each in a run of its own. Every one must pass on the patched
+# source and fail on release 1.4's RTL under the same bench, with an error line that names it.
+ECO2_TESTS = order_burst order_alternate order_ctrl_reset order_reset_after_write order_core_reset id_version
+ECO2_BENCH_BASE = $(ECO2_DIR)/bench_base
+
+.PHONY: eco2-bench-base
+
+eco2-bench: eco2-src
+	mkdir -p $(ECO2_DIR)/bench
+	for test in $(ECO2_TESTS); do \
+	  log=$(ECO2_DIR)/bench/$$test.log; \
+	  ( $(call eco2_bench_command,$(ECO2_SRC),$$test) ) > $$log 2>&1 && grep -qx "BENCH PASS" $$log \
+	    || { grep -m 5 "ERROR" $$log; echo "eco2-bench: $$test failed, see $$log"; exit 1; }; \
+	  echo "$$test: BENCH PASS"; \
+	done
+
+eco2-bench-base: eco2-src
+	rm -rf $(ECO2_BENCH_BASE)
+	mkdir -p $(ECO2_BENCH_BASE)/logs
+	cp -r $(LP_SRC)/rtl $(ECO2_SRC)/tb $(ECO2_SRC)/model $(ECO2_SRC)/tests $(ECO2_BENCH_BASE)/
+	for test in $(ECO2_TESTS); do \
+	  log=$(ECO2_BENCH_BASE)/logs/$$test.log; \
+	  ( $(call eco2_bench_command,$(ECO2_BENCH_BASE),$$test) ) > $$log 2>&1; \
+	  if grep -qx "BENCH PASS" $$log || ! grep -qx "BENCH FAIL (.*)" $$log; then \
+	    echo "eco2-bench-base: $$test did not end in BENCH FAIL on release 1.4's RTL, see $$log"; exit 1; \
+	  fi; \
+	  grep -m 1 "^ERROR cycle [0-9]*: $$test" $$log \
+	    || { echo "eco2-bench-base: no error line of $$test in $$log"; exit 1; }; \
+	done
 
 # ECO 2 SYNTHESIS
 # The patched RTL through the same synthesis, for sign-off's equivalence and the net list check.
@@ -1277,7 +1307,7 @@ ECO2_PLATFORM = $(LP_DIR)/platform/asap7_m7
 eco2-route: $(ECO2_ROUTE)/bsc.def
 
 $(STAMP_DIR)/eco2-route: $(ECO2_NETS) $(LP_FINAL)/bsc.def flow/eco2.tcl flow/eco2_route.tcl flow/eco2_load.tcl \
-                         flow/eco2_wires.tcl flow/eco2_def_diff.py $(FLOW_SDC) FORCE
+                         flow/eco2_wires.tcl flow/eco2_def_diff.py flow/compare_layers.py $(FLOW_SDC) FORCE
 	+$(call write_stamp,$(LAYOUT_SETTINGS),$(ECO2_BASE)/6_final.odb,$(ECO2_ROUTE)/bsc.def)
 
 $(ECO2_ROUTE)/bsc.def: $(STAMP_DIR)/eco2-route
@@ -1297,6 +1327,7 @@ $(ECO2_ROUTE)/bsc.def: $(STAMP_DIR)/eco2-route
 	  $(layout_session) flow/eco2_load.tcl > $(ECO2_ROUTE)/load.log 2>&1 || (tail -20 $(ECO2_ROUTE)/load.log; exit 1)
 	$(PYTHON) flow/eco2_def_diff.py --start $(LP_FINAL)/bsc.def --eco $(ECO2_ROUTE)/eco.def \
 	  --touched $(ECO2_ROUTE)/touched.txt --out $(ECO2_ROUTE)/def_diff.txt
+	$(PYTHON) flow/compare_layers.py --start $(LP_FINAL)/bsc.def --eco $(ECO2_ROUTE)/eco.def --layers V5 M6 V6 M7
 	cp $(ECO2_ROUTE)/eco.def $@
 
 # ECO 2 FINAL
@@ -1325,3 +1356,114 @@ $(ECO2_FINAL)/bsc.gds: $(STAMP_DIR)/eco2-final
 	cp $(ECO2_ORFS_RESULTS)/6_final.gds $@
 
 eco2: $(ECO2_FINAL)/bsc.gds
+
+# ECO 2 CHECKS
+# The project's own checks on the ECO layout, once make eco2 has written it. The chain file is
+# release 1.4's with each stitched spare flop put in after the flop that feeds its SI. The
+# floorplan and scan check then holds every chain to its base length plus its stitched spares,
+# the spare check compares the used spares with the net list and checks the unused ones as in
+# release 1.4, and V5 to M7 must be release 1.4's shape for shape. Each check has bad inputs.
+ECO2_LAYOUT_DEF ?= $(ECO2_FINAL)/bsc.def
+ECO2_LAYOUT_ODB ?= $(ECO2_ORFS_RESULTS)/6_final.odb
+ECO2_CHAINS     ?= $(ECO2_DIR)/scan_chains.txt
+ECO2_SPARES      = $(ECO2_DIR)/spares
+ECO2_CHECKS_BAD  = $(ECO2_DIR)/checks_bad
+ECO2_KEPT_LAYERS = V5 M6 V6 M7
+LP_FENCES        = $(LP_DIR)/bsc/floorplan/macros.tcl
+
+.PHONY: eco2-chains eco2-check-floorplan eco2-spare-check eco2-check-placed eco2-layers eco2-checks-bad
+
+eco2-chains:
+	$(PYTHON) flow/eco2_chains.py --chains $(LP_PLACE)/scan_chains.txt --nets $(ECO2_NETS) --def $(ECO2_LAYOUT_DEF) \
+	  --out $(ECO2_CHAINS)
+
+eco2-check-floorplan: eco2-chains
+	$(PYTHON) flow/check_floorplan.py --def $(ECO2_LAYOUT_DEF) --chains $(ECO2_CHAINS) \
+	  --base-chains $(LP_PLACE)/scan_chains.txt --eco-nets $(ECO2_NETS)
+
+eco2-spare-check:
+	mkdir -p $(ECO2_SPARES)
+	DB=$(ECO2_LAYOUT_ODB) LIST=$(ECO2_SPARES)/final.list $(layout_session) flow/spare_list.tcl \
+	  > $(ECO2_SPARES)/final_list.log 2>&1 || { tail -5 $(ECO2_SPARES)/final_list.log; exit 1; }
+	$(PYTHON) flow/check_spares.py --list $(ECO2_SPARES)/final.list --fences $(LP_FENCES) --out $(ECO2_SPARES)/final.txt \
+	  --eco-nets $(ECO2_NETS) --def $(ECO2_LAYOUT_DEF)
+	sed '/^group /,$$d' $(ECO2_SPARES)/final.txt
+
+eco2-check-placed:
+	+$(LP_MAKE) check-placed CHECK_PLACED_DEF=$(ECO2_LAYOUT_DEF) CHECK_DIR=$(ECO2_DIR)/checks
+
+eco2-layers:
+	$(PYTHON) flow/compare_layers.py --start $(LP_FINAL)/bsc.def --eco $(ECO2_LAYOUT_DEF) --layers $(ECO2_KEPT_LAYERS)
+
+# The spare list is the one eco2-spare-check wrote.
+eco2-checks-bad:
+	sh tests/eco2_bad/run.sh $(PYTHON) $(ECO2_LAYOUT_DEF) $(LP_PLACE)/scan_chains.txt $(ECO2_NETS) $(ECO2_CHECKS_BAD)/chains
+	sh tests/eco2_bad/spares.sh $(PYTHON) $(ECO2_LAYOUT_DEF) $(ECO2_SPARES)/final.list $(LP_FENCES) $(ECO2_NETS) \
+	  $(ECO2_CHECKS_BAD)/spares
+	sh tests/eco2_bad/layers.sh $(PYTHON) $(LP_FINAL)/bsc.def $(ECO2_LAYOUT_DEF) $(ECO2_CHECKS_BAD)/layers
+	sh tests/eco2_bad/placed.sh $(PYTHON) $(ECO2_LAYOUT_DEF) $(ECO2_NETS) $(SYNTH_SDC) $(ECO2_PLATFORM) \
+	  $(ECO2_CHECKS_BAD)/placed "openroad -threads $(THREADS) -exit"
+
+# ECO 2 SIGN-OFF
+# The sign-off command on the ECO's configuration, then the project's own checks on its final
+# netlist and layout: the bench cases on both RTLs, the net list proof, chains, spares, placed
+# design, layers, scan flush, four-state check, equivalence, grid, layers and SLVT share, power
+# split, gate list, clock insertion, the macro clock check and the tapped leaf against release 1.4.
+ECO2_SIGNOFF_OUT ?= $(BUILD)/signoff/bsc_eco2
+ECO2_LEAF         = clknet_leaf_5_ctrl_clk
+ECO2_MACRO_BAD    = $(ECO2_DIR)/macro_clock_bad
+
+.PHONY: eco2-signoff eco2-checks eco2-power-split eco2-gate-list eco2-clock-insertion eco2-macro-clock-bad eco2-leaf
+
+eco2-signoff: eco2
+	signoff run signoff/bsc_eco2.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(ECO2_SIGNOFF_OUT)
+	$(MAKE) --no-print-directory eco2-checks
+
+eco2-checks: eco2
+	$(MAKE) --no-print-directory eco2-bench eco2-bench-base eco2-netlist-check
+	$(MAKE) --no-print-directory eco2-check-floorplan eco2-spare-check eco2-check-placed eco2-layers eco2-checks-bad
+	+$(LP_MAKE) scan-flush SCAN_NETLIST=$(ECO2_FINAL)/bsc.v SCAN_CHAINS=$(ECO2_CHAINS) SCAN_DIR=$(ECO2_DIR)/scan
+	+$(ECO2_MAKE) xcheck xcheck-netlist XCHECK_NETLIST=$(ECO2_FINAL)/bsc.v
+	+$(ECO2_MAKE) equiv EQUIV_NETLIST=$(ECO2_FINAL)/bsc.v
+	+$(ECO2_MAKE) checks FINAL_DIR=$(ECO2_FINAL)
+	$(MAKE) --no-print-directory eco2-power-split eco2-gate-list eco2-clock-insertion eco2-macro-clock-bad eco2-leaf
+
+eco2-power-split:
+	$(PYTHON) flow/power_split.py --run $(ECO2_SIGNOFF_OUT) --def $(ECO2_FINAL)/bsc.def --limits signoff/bsc_lp.limits.toml \
+	  --label "ECO 2" --units --logic-max $(LP_LOGIC_MW) --out $(ECO2_DIR)/power_split.txt
+
+eco2-gate-list:
+	$(PYTHON) flow/gate_list.py --def $(ECO2_FINAL)/bsc.def --activity $(ECO2_SIGNOFF_OUT)/activity/activity.tcl \
+	  --out $(ECO2_DIR)/gate_list.txt
+
+eco2-clock-insertion:
+	PLATFORM_DIR=$(ECO2_PLATFORM) DEF=$(ECO2_FINAL)/bsc.def SPEF=$(ECO2_FINAL)/bsc.spef SDC=$(ROOT)/constraints/bsc_flow.sdc \
+	  openroad -threads $(THREADS) -exit flow/clock_insertion.tcl > $(ECO2_DIR)/clock_insertion.log 2>&1 \
+	  || { grep "^insertion" $(ECO2_DIR)/clock_insertion.log; exit 1; }
+	sed -n '/clock sinks/,$$p' $(ECO2_DIR)/clock_insertion.log | tee $(ECO2_DIR)/clock_insertion.txt
+
+eco2-macro-clock-bad: eco2-src
+	rm -rf $(ECO2_MACRO_BAD)
+	mkdir -p $(ECO2_MACRO_BAD)
+	cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(ECO2_SRC)/model $(ECO2_SRC)/tests $(ECO2_MACRO_BAD)/
+	sed -i "s/u_macro_gate (.clk(clk), .en(req_q), /u_macro_gate (.clk(clk), .en(1'b1),  /" $(ECO2_MACRO_BAD)/rtl/bsc_sram_256x64.sv
+	grep -q "u_macro_gate (.clk(clk), .en(1'b1)" $(ECO2_MACRO_BAD)/rtl/bsc_sram_256x64.sv
+	if $(call eco2_bench_command,$(ECO2_MACRO_BAD),workload) > $(ECO2_MACRO_BAD)/sim.log 2>&1 \
+	  && ! grep -q "macro clock rose in a cycle with ce_in 0" $(ECO2_MACRO_BAD)/sim.log; then \
+	  echo "eco2-macro-clock-bad: the workload passed with the macro gates tied open"; exit 1; fi
+	grep -m 1 "macro clock rose in a cycle with ce_in 0" $(ECO2_MACRO_BAD)/sim.log
+
+# Clock arrival and hold at every sink of the tapped leaf, release 1.4 against the ECO, with
+# each layout's sign-off parasitics, one corner a session.
+eco2-leaf:
+	mkdir -p $(ECO2_DIR)/leaf
+	for layout in base:$(LP_FINAL):$(LP_SIGNOFF_OUT) eco:$(ECO2_FINAL):$(ECO2_SIGNOFF_OUT); do \
+	  set -- $$(echo $$layout | tr : ' '); \
+	  for corner in SS FF; do \
+	    PLATFORM_DIR=$(ECO2_PLATFORM) CORNER=$$corner DEF=$$2/bsc.def SPEF=$$3/parasitics/$$corner.spef \
+	      SDC=$(SYNTH_SDC) LEAF=$(ECO2_LEAF) $(layout_session) flow/leaf_sinks.tcl > $(ECO2_DIR)/leaf/$$1_$$corner.txt 2>&1 \
+	      || { tail -5 $(ECO2_DIR)/leaf/$$1_$$corner.txt; exit 1; }; \
+	  done; \
+	done
+	$(PYTHON) flow/leaf_table.py --base $(ECO2_DIR)/leaf/base_SS.txt $(ECO2_DIR)/leaf/base_FF.txt \
+	  --eco $(ECO2_DIR)/leaf/eco_SS.txt $(ECO2_DIR)/leaf/eco_FF.txt --out $(ECO2_DIR)/leaf.txt

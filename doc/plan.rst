@@ -955,3 +955,95 @@ Checks
 - The power split gives the spares, tie cells included, a row of their own inside the logic part.
 - CI runs the spare check and its bad inputs on the placed low-power design, and ``make
   signoff`` on the placed and final ones.
+
+Metal-only ECO 2 on the tape-out base (release 1.5)
+---------------------------------------------------
+
+Release 1.4's low-power layout is the tape-out base, and ECO 2 is the first change made on it in
+metal alone. It fixes two things on the routed database: every cell stays where it is, spare
+cells take the new logic, and only wires and vias change. The shapes on V5, M6, V6 and M7 stay as
+they are, so those four masks are reused.
+
+Faults
+~~~~~~
+
+- Control port order. The slave took the write whenever a write (``ctrl_awvalid`` and
+  ``ctrl_wvalid``) and a read waited in the same idle cycle. An interconnect that presents writes
+  back to back, as during a twiddle or tracker load, held a waiting status read until the load
+  ended. From release 1.5 the two alternate when both wait: a register ``last_write`` is set when
+  a write is taken and cleared when a read is taken, and it is 0 after ``ctrl_rst_n``, so the
+  first meeting after a control reset still takes the write. A core reset leaves it alone.
+- ``ID`` version 3 (0xB5C0_0302 at two engines), so that software can tell the fixed block.
+
+The RTL change is ``eco/eco2.patch`` on top of the low-power patch. ``last_write`` follows
+``awready`` and ``arready``, which are high exactly in the cycle after a take, and the idle state
+takes the write only when ``write_wins = awvalid && wvalid && !(arvalid && last_write)``.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+The change is the net list ``eco/eco2_nets.txt`` (30 pins on 11 cells) and nothing else. We
+chose each point so that the smallest change of the routed netlist gives the patched RTL's next
+state in every register:
+
+- Write request. The slave's only use of the two valids is one ``AND2`` (``u_ctrl_axi._1257_``),
+  whose output and its inverse feed the write take, the read take and the state enables. Gating
+  ``awvalid`` at that gate's input with ``!(arvalid && last_write)`` makes its output
+  ``write_wins``, so every use downstream follows with no other pin moved. An ``INVx1`` and an
+  ``AOI22x1`` of group 7 do it, the AOI's second pair both on the inverted ``awvalid``.
+- ``last_write``. The spare flop ``spare_8_dff0`` keeps its name. Its D is
+  ``!rst & (awready | (!arready & last_write))`` from an ``INVx1``, a ``NAND2x1`` and an
+  ``AOI22x1`` of group 8, with the slave's synchronized control reset (``u_ctrl_axi._0208_``) on
+  both pins of the AOI's second pair. The reset so acts through D, and the control reset lasts at
+  least 6 ``ctrl_clk`` edges.
+- ``ID`` bit 8. The register file's read data is a tree of active-low terms, one AND5 branch of
+  which (``u_regs._0567_``) carries bit 8 of the register mux ahead of the error and reset gating.
+  The ``ID`` select's own term (``u_regs._0587_``, low when ``ID`` is addressed) is ANDed into that
+  branch by a ``NAND2x1`` and an ``INVx1`` of group 52, which is where the RTL puts the constant.
+  A write to ``ID`` and a core reset after an ``ID`` read so load what the RTL loads.
+- Clock, enable and chain. The flop's clock comes from ``clknet_leaf_5_ctrl_clk``, reached from
+  ``ctrl_clk`` through buffers alone, with 25 sinks and no ``access_addr`` flop, whose input hold
+  is the block's worst. SE goes to ``net7529``, a ``scan_en`` branch of the neighbouring flops.
+  The flop is stitched into chain 7 between ``u_ctrl_axi.stage_data[24]`` and
+  ``u_ctrl_axi.core_wdata[24]``, both on the same leaf and within 3.1 um of it, so chain 7 grows
+  from 266 to 267.
+
+The groups used are 7 and 8 in the north band (the control slave's, 8 to 12 um from its take
+logic) and 52 in the row M channel beside the register file. Seven gates and one flop are used.
+No tie-high cell is needed. ``make eco2-netlist-check`` applies the net list to release 1.4's
+final netlist and proves it equal to the patched RTL's synthesis register by register, with
+``spare_8_dff0`` paired with ``last_write`` and the 111 unused spare flops set aside. A net list
+without the ``ID`` tap fails it at ``u_regs.ctl_rdata[8]``.
+
+Touched nets and layers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A net whose pins change loses its wire and is routed again. The ECO script lists every such net
+before it changes anything, and stops unless each has no shape on V5 to M7 in the base. There
+are 21: 8 new nets, the 3 tie nets of the groups used, the clock leaf, the ``scan_en`` branch,
+the chain net at the stitch and 7 function nets. None has a V5 to M7 shape in the base, which is
+why these points were taken.
+
+The router would move neighbours to clear its own violations, and a rip-up of a net with M6 or
+M7 wiring redraws it. So routing runs in a scratch database read from the DEF, in which every
+other net is turned into special wiring: fixed shapes that the router respects and never rips
+up. Global routing has no congestion iterations (an overflow stops the stage), signal nets are
+limited to M2 to M5 (M1 carries no routing in this flow) and clock nets to M4 and M5. The routed
+wires then go back into the ECO database as the decoder's own sequence, so each is rebuilt
+exactly as routed. After routing, the DEF compare allows only the 21 nets to differ from the
+base, and the layer compare checks V5, M6, V6 and M7 shape by shape.
+
+Checks
+~~~~~~
+
+- ``signoff/bsc_eco2.toml`` includes the low-power limits with a ``[frozen]`` table from
+  release 1.4's final DEF (``base_layers``, ports, pins, pin order, outline, and the four layers)
+  and the goals: no cell added, removed, moved or resized, setup at SS at least +80.5 ps, hold
+  not below 0, and exactly 21 nets rerouted.
+- The spare check lists the used spares with their connections, checks every unused spare as in
+  release 1.4, and reports the distance figure by region without holding it to 25 um.
+- The floorplan and scan check reads release 1.4's chain file: every chain must have exactly its
+  base length plus the spares stitched into it, and one more flop must fail it.
+- Scan flush through all 8 chains, the four-state check, equivalence with the patched RTL, power
+  split, clock insertion, the macro clock check, and hold and clock arrival at every sink of the
+  tapped leaf against release 1.4's.

@@ -12,9 +12,8 @@ spare_8_nand1 Y eco2_keep_n function
 spare_8_aoi0 A1 _2686_ function
 spare_8_aoi0 A2 eco2_keep_n function
 spare_8_aoi0 B1 u_ctrl_axi._0208_ function
-spare_8_aoi0 B2 spare_8_hi tie
+spare_8_aoi0 B2 u_ctrl_axi._0208_ function
 spare_8_aoi0 Y eco2_last_write_d function
-spare_8_tiehi H spare_8_hi tie
 spare_8_inv0 A eco2_last_write_n function
 spare_8_inv0 Y eco2_last_write function
 # WRITE REQUEST
@@ -23,9 +22,8 @@ spare_7_inv0 Y eco2_awvalid_n function
 spare_7_aoi0 A1 net139 function
 spare_7_aoi0 A2 eco2_last_write function
 spare_7_aoi0 B1 eco2_awvalid_n function
-spare_7_aoi0 B2 spare_7_hi tie
+spare_7_aoi0 B2 eco2_awvalid_n function
 spare_7_aoi0 Y eco2_awvalid function
-spare_7_tiehi H spare_7_hi tie
 u_ctrl_axi._1257_ B eco2_awvalid function
 # ID BIT 8
 spare_52_nand0 A u_regs._0567_ function
