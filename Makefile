@@ -404,7 +404,8 @@ drc-windows:
 # first runs the function groups of sign-off, the flow through placement and the placed design's
 # checks, then the ECO's design and bench on its changed copy and the speed grade's design and
 # bench. The second runs the low-power implementation's function groups with its mutants, its
-# flow through placement with the same checks, its equivalence and its unit proofs. Release
+# flow through placement with the same checks, its equivalence and its unit proofs, then ECO 2's
+# design and bench on its patched copy and its cases on both RTLs. Release
 # 1.0's mutants and the released speed grade's mutants, flow and unit proofs are left to make
 # signoff, since their RTL and benches no longer change. The layout keeps THREADS in both
 # streams, so that placement repeats as in make signoff; the first stream's sign-off runs take
@@ -412,13 +413,14 @@ drc-windows:
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage
 CI_G983_CHECKS    ?= lock,design,bench
 CI_LP_CHECKS      ?= lock,design,bench,mutants
+CI_ECO2_CHECKS    ?= lock,design,bench
 CI_BASE_JOBS      ?= $(shell expr $(THREADS) - 1)
 
 .PHONY: ci-base ci-lp
 
 ci:
 	$(PYTHON) model/check_model.py
-	$(MAKE) --no-print-directory platform eco-src g983-src lp-src
+	$(MAKE) --no-print-directory platform eco-src g983-src lp-src eco2-src
 	@mkdir -p $(BUILD)
 	@$(MAKE) --no-print-directory ci-lp > $(BUILD)/ci-lp.log 2>&1 & lp=$$!; \
 	  $(MAKE) --no-print-directory ci-base; base=$$?; \
@@ -452,11 +454,13 @@ ci-lp:
 	$(LP_UNITS)
 	$(LP_UNITS_BAD)
 	+$(LP_MAKE) icg-views-bad
+	signoff run signoff/bsc_eco2.toml --only $(CI_ECO2_CHECKS) --out $(BUILD)/signoff_ci_eco2 -j $(THREADS)
+	$(MAKE) --no-print-directory eco2-bench eco2-bench-base
 
 # SIGN-OFF
 # The whole flow to GDS, the sign-off command on it, then the project's own scripts on the
 # final netlist and layout; signoff-base does this for release 1.0, and signoff goes on with
-# the ECO and the speed grade.
+# the ECO, the speed grade, the low-power layout and ECO 2 on it.
 SIGNOFF_OUT ?= $(BUILD)/signoff/bsc
 
 # SIGNOFF_FLAGS=--release holds every run to the release bars. SIGNOFF_JOBS sets the sign-off
@@ -470,6 +474,7 @@ signoff: signoff-base
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory g983-signoff
 	$(MAKE) --no-print-directory lp-signoff
+	$(MAKE) --no-print-directory eco2-signoff
 
 signoff-base: final
 	signoff run signoff/bsc.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
@@ -1306,7 +1311,7 @@ ECO2_PLATFORM = $(LP_DIR)/platform/asap7_m7
 
 eco2-route: $(ECO2_ROUTE)/bsc.def
 
-$(STAMP_DIR)/eco2-route: $(ECO2_NETS) $(LP_FINAL)/bsc.def flow/eco2.tcl flow/eco2_route.tcl flow/eco2_load.tcl \
+$(STAMP_DIR)/eco2-route: lp-final $(ECO2_NETS) $(LP_FINAL)/bsc.def flow/eco2.tcl flow/eco2_route.tcl flow/eco2_load.tcl \
                          flow/eco2_wires.tcl flow/eco2_def_diff.py flow/compare_layers.py $(FLOW_SDC) FORCE
 	+$(call write_stamp,$(LAYOUT_SETTINGS),$(ECO2_BASE)/6_final.odb,$(ECO2_ROUTE)/bsc.def)
 
@@ -1467,3 +1472,45 @@ eco2-leaf:
 	done
 	$(PYTHON) flow/leaf_table.py --base $(ECO2_DIR)/leaf/base_SS.txt $(ECO2_DIR)/leaf/base_FF.txt \
 	  --eco $(ECO2_DIR)/leaf/eco_SS.txt $(ECO2_DIR)/leaf/eco_FF.txt --out $(ECO2_DIR)/leaf.txt
+
+# ECO 2 HAND-OFF
+# Views of the ECO layout with its sign-off run, checked as release 1.4's were, and the abstract's
+# pins against release 1.4's.
+.PHONY: eco2-handoff eco2-views eco2-lef-pins eco2-integration-figures eco2-worst-paths eco2-picture
+
+eco2-handoff:
+	+$(LP_MAKE) handoff-views HANDOFF_LAYOUT=$(ECO2_FINAL) SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT) \
+	  HANDOFF_DIR=$(ECO2_DIR)/handoff HANDOFF_WORK=$(ECO2_DIR)/handoff_work HANDOFF_CONFIG=signoff/bsc_eco2.toml
+
+eco2-views:
+	+$(LP_MAKE) check-views VIEWS_LAYOUT=$(ECO2_FINAL) VIEW_DIR=$(ECO2_DIR)/handoff VIEWS_CHECK_DIR=$(ECO2_DIR)/views_check \
+	  LAYOUT_NAME="the ECO 2 layout in $(patsubst $(ROOT)/%,%,$(ECO2_FINAL))"
+
+eco2-lef-pins:
+	$(PYTHON) flow/compare_lef_pins.py --reference $(LP_LEF_PINS_DIR)/low_power.lef --candidate $(ECO2_DIR)/handoff/bsc.lef
+
+eco2-integration-figures:
+	+$(LP_MAKE) integration-figures INTEGRATION_LAYOUT=$(ECO2_FINAL) INTEGRATION_DIR=$(ECO2_DIR)/integration \
+	  LAYOUT_NAME="the ECO 2 layout in $(patsubst $(ROOT)/%,%,$(ECO2_FINAL))"
+
+eco2-worst-paths:
+	+$(LP_MAKE) worst-paths WORST_LAYOUT=$(ECO2_FINAL) WORST_SIGNOFF=$(ECO2_SIGNOFF_OUT) WORST_DIR=$(ECO2_DIR)/worst_paths
+
+eco2-picture:
+	convert $(ECO2_FINAL)/bsc.png -resize 640x -strip $(ROOT)/doc/bsc_eco2_layout.png
+	PLATFORM_DIR=$(ECO2_PLATFORM) DEF=$(ECO2_FINAL)/bsc.def NETS=$(ECO2_NETS) TOUCHED=$(ECO2_ROUTE)/touched.txt \
+	  IMAGE=$(ECO2_DIR)/bsc_eco2_change.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui flow/eco2_image.tcl > $(ECO2_DIR)/image.log 2>&1 || { tail -5 $(ECO2_DIR)/image.log; exit 1; }
+	grep "^eco2_image:" $(ECO2_DIR)/image.log
+	convert $(ECO2_DIR)/bsc_eco2_change.png -resize 1200x -strip $(ROOT)/doc/bsc_eco2_change.png
+
+# The ID tap's screen on release 1.4's layout with its sign-off parasitics: read data paths
+# within 15 ps of the setup goal, and the slack of each tap net against ECO 1's arrival rule.
+.PHONY: eco2-tap-screen
+
+eco2-tap-screen:
+	PLATFORM_DIR=$(ECO2_PLATFORM) CORNER=SS DEF=$(LP_FINAL)/bsc.def SPEF=$(LP_SIGNOFF_OUT)/parasitics/SS.spef \
+	  SDC=$(SYNTH_SDC) GOAL_PS=80.5 TAPS="u_regs._0567_ 2 1 u_regs._0587_ 2 1" \
+	  $(layout_session) flow/eco2_tap_screen.tcl > $(ECO2_DIR)/tap_screen.txt 2>&1 \
+	  || { tail -5 $(ECO2_DIR)/tap_screen.txt; exit 1; }
+	grep "^near\|^read data\|^tap" $(ECO2_DIR)/tap_screen.txt

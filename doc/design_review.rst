@@ -217,11 +217,47 @@ low-power flow's floorplan, scan, tree and check scripts and run r23.
    * - The 7 core chains hold 1,484 or 1,485 flops and the check allows a difference of one. A fix that stitches a spare flop into a chain of 1,485 makes it 1,486 against 1,484, and one that uses both flops of a group fails in every chain.
      - low
      - For a fix on this base, the rule reads the base's chain lengths and accepts exactly the growth by the stitched spares. Plan, "Using a spare".
-     - not yet run: no metal-only fix exists. The first fix's floorplan and scan check must take the base's chain file, and a chain grown by one more flop than the fix stitched must still fail it.
+     - ECO 2 (release 1.5), ``make eco2-check-floorplan``: chain 7 holds 267 flops, release 1.4's 266 and ``spare_8_dff0``, and every other chain its base length; ``make eco2-checks-bad`` grows chain 7 by one more spare flop than the net list stitches and fails (``chain 7 holds 268 flops, not 267``) (run r29)
    * - On a lattice at 22.4 um, removing one inside group leaves its site 22.4 um of wire from the four neighbouring groups, under the 25 um limit, so the bad input passes. The plan's 0.4% of core area was also 0.25% (1.87 um2 a group).
      - low
      - The bad inputs remove one channel's group and move one band spare 10 um, where the limit binds, and each failure names the cells of that area. The area share is given from the layout (0.23% of the core).
      - ``make lp-spare-check-bad``: channel S3 without its group (channel and distance fail, naming channel S3's registers), the middle top-row XOR moved 10 um north (distance fails, naming north band cells), a spare NAND driving a function inverter (outputs fails, naming the spare) (run r26)
+
+Metal-only ECO 2 on the tape-out base (release 1.5)
+---------------------------------------------------
+
+The plan's section "Metal-only ECO 2 on the tape-out base (release 1.5)" was checked against
+the control slave and register file RTL, the low-power and ECO 1 patches, the interface, the
+spare and scan scripts, runs r16, r26 and r27, and sign-off's handling of frozen layers and
+equivalence. The ``ID`` value, the control reset's length at the slave, the fit of the new logic
+into the north-band groups, chain 7's length, the chain file's handling of a QN-only flop, the
+ungated ``ctrl_clk`` leaves, the timing of the new logic, the function of the alternation rule
+and the frozen table's keys held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The plan limited only the changed nets to M1 to M5. The ECO 1 stage destroys the whole wire of every changed net, and its congestion reroute took the wires off 201 nets whose pins did not change (run r16: 2,781 nets rerouted for 1,530 changed). In the north band, where release 1.4 still has 7 gcell edges one track over, a rip-up of any net with M6 or M7 segments redraws them, and the ``layers`` check on V5, M6, V6 and M7 fails.
+     - high
+     - The ECO script lists every net it touches and stops unless each has no V5 to M7 shape in the base. Routing runs in a scratch database in which every other net is fixed special wiring, with no congestion iterations. ``nets_rerouted`` must equal the count of changed nets, and the stage compares the four layers with the start after routing. Plan, "Touched nets and layers".
+     - ``make eco2-route``: 21 touched nets listed, none with a V5 to M7 shape; DEF compare, only the 21 nets differ; layer compare of V5, M6, V6 and M7 passes, and fails on an M6 wire moved by one track and a VIA56 removed (``make eco2-checks-bad``); sign-off's ``frozen`` with ``layers`` and the ``nets_rerouted`` goal of 21 (run r29)
+   * - The base and ECO 1 route clock nets on M4 to M7, so a limit on signal layers leaves the new stub from a ``ctrl_clk`` leaf free to take M6 in the congested band, and a rip-up of the whole leaf shifts clock arrival at every flop on it. The nearest leaves clock ``u_ctrl_axi.access_addr``, the block's worst input hold (+5.7 ps at FF).
+     - medium
+     - Clock nets on M4 and M5 for the ECO (M2 and M3 only at the pins). The leaf (``clknet_leaf_5_ctrl_clk``) has no V5 to M7 shape and no ``access_addr`` sink, and comes from ``ctrl_clk`` through buffers alone, which the ECO script checks. Hold and arrival at every sink of the leaf are compared with release 1.4's. Plan, "Netlist change".
+     - ``make eco2-leaf`` (the leaf table in the run record) and sign-off's hold in both modes at FF (run r29)
+   * - ORing the ``ID`` select into the read data register's D input loads bit 8 = 1 after a write to ``ID`` (SLVERR, the RTL loads 0) and during a core reset after an ``ID`` read, so the register-by-register proof fails at ``u_regs.ctl_rdata[8]``. Placed upstream instead, the tap loads a select that drives nine read data bits, which cost ECO 1 286.8 ps on its first layout, and ECO 2 has no new buffer and 5 ps of setup to give.
+     - medium
+     - The ``ID`` term is ANDed into the active-low bit 8 branch of the register mux (``u_regs._0567_``), ahead of the error and reset gating, from the select's own term (``u_regs._0587_``). The read multiplexer paths within 15 ps of the goal are listed first and ECO 1's arrival screen applies to nets under 120 ps of slack; on release 1.4 no read data endpoint is within 15 ps of the goal (the worst has 181.6 ps) and the tap nets have 274.1 and 307.4 ps, so no buffer is needed. Plan, "Netlist change".
+     - ``make eco2-netlist-check`` and ``make eco2-tap-screen`` (proof of the net list against the patched RTL's synthesis, and the screen; without the tap it fails at ``u_regs.ctl_rdata[8]``), sign-off's ``equiv`` and ``rtl`` on the ECO netlist, the bench's ``id_version`` case (a write to ``ID`` gets SLVERR and ``ID`` reads back unchanged), and setup at SS against the goal (run r29)
+   * - "A read waiting during back-to-back writes is taken after exactly one write" fails a correct design when the previous access was a write (the read goes first, after none). "The first meeting after a control reset takes the write" and "a control reset between two meetings clears ``last_write``" both pass on release 1.4, which takes the write at every meeting.
+     - low
+     - At most one write, and every reset case is followed by a further meeting that must take the read.
+     - ``make eco2-bench-base``: each of the six cases fails on release 1.4's RTL with an error line naming it; ``make eco2-bench`` and sign-off's bench and gatesim runs pass them on the patched RTL and the ECO netlist (run r29)
 
 Covering runs
 -------------
