@@ -1418,7 +1418,7 @@ ECO2_SIGNOFF_OUT ?= $(BUILD)/signoff/bsc_eco2
 ECO2_LEAF         = clknet_leaf_5_ctrl_clk
 ECO2_MACRO_BAD    = $(ECO2_DIR)/macro_clock_bad
 
-.PHONY: eco2-signoff eco2-checks eco2-power-split eco2-gate-list eco2-clock-insertion eco2-macro-clock-bad eco2-leaf
+.PHONY: eco2-signoff eco2-checks eco2-equiv eco2-power-split eco2-gate-list eco2-clock-insertion eco2-macro-clock-bad eco2-leaf
 
 eco2-signoff: eco2
 	signoff run signoff/bsc_eco2.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(ECO2_SIGNOFF_OUT)
@@ -1429,9 +1429,22 @@ eco2-checks: eco2
 	$(MAKE) --no-print-directory eco2-check-floorplan eco2-spare-check eco2-check-placed eco2-layers eco2-checks-bad
 	+$(LP_MAKE) scan-flush SCAN_NETLIST=$(ECO2_FINAL)/bsc.v SCAN_CHAINS=$(ECO2_CHAINS) SCAN_DIR=$(ECO2_DIR)/scan
 	+$(ECO2_MAKE) xcheck xcheck-netlist XCHECK_NETLIST=$(ECO2_FINAL)/bsc.v
-	+$(ECO2_MAKE) equiv EQUIV_NETLIST=$(ECO2_FINAL)/bsc.v
+	$(MAKE) --no-print-directory eco2-equiv
 	+$(ECO2_MAKE) checks FINAL_DIR=$(ECO2_FINAL)
 	$(MAKE) --no-print-directory eco2-power-split eco2-gate-list eco2-clock-insertion eco2-macro-clock-bad eco2-leaf
+
+# Equivalence in two steps: the patched RTL against its synthesis in eqcheck, then the final
+# netlist against that synthesis register by register, the spare flop paired with last_write.
+# eqcheck on the final netlist against the RTL found no relation between the registers (exit 2),
+# since the final netlist has release 1.4's structure and the hints follow the new synthesis.
+ECO2_FINAL_CHECK = $(ECO2_DIR)/final_check
+
+eco2-equiv: eco2-synth
+	+$(ECO2_MAKE) equiv EQUIV_NETLIST=$(ECO2_SYNTH) EQUIV_DIR=$(REAL_BUILD)/eco2/bsc/equiv_synth
+	rm -rf $(ECO2_FINAL_CHECK)
+	$(PYTHON) flow/eco_diff.py --old $(ECO2_FINAL)/bsc.v --new $(ECO2_SYNTH) $(addprefix --lib ,$(ECO2_LIBS)) \
+	  --pair '$(ECO2_PAIR)' --spares spare_ --expect-equal --work $(ECO2_FINAL_CHECK)/work \
+	  --tcl $(ECO2_FINAL_CHECK)/unused.tcl --report $(ECO2_FINAL_CHECK)/report.txt
 
 eco2-power-split:
 	$(PYTHON) flow/power_split.py --run $(ECO2_SIGNOFF_OUT) --def $(ECO2_FINAL)/bsc.def --limits signoff/bsc_lp.limits.toml \
@@ -1514,3 +1527,26 @@ eco2-tap-screen:
 	  $(layout_session) flow/eco2_tap_screen.tcl > $(ECO2_DIR)/tap_screen.txt 2>&1 \
 	  || { tail -5 $(ECO2_DIR)/tap_screen.txt; exit 1; }
 	grep "^near\|^read data\|^tap" $(ECO2_DIR)/tap_screen.txt
+
+# ECO 2 DRC
+# Sign-off's DRC draws on the ECO layout, side by side (make -j 4 eco2-drc-seeds), and the windows
+# that hold a shape of a changed net, which the draws together must all have covered. No cell
+# was added or removed, so only the rerouted nets mark windows.
+ECO2_DRC_OUT   = $(ECO2_DIR)/signoff_drc
+ECO2_DRC_SEEDS ?= 1 2 3 4
+ECO2_DRC_RUNS  = $(ECO2_SIGNOFF_OUT) $(foreach seed,$(ECO2_DRC_SEEDS),$(ECO2_DRC_OUT)_$(seed))
+
+.PHONY: eco2-drc-seeds eco2-drc-windows
+
+eco2-drc-seeds:
+	$(MAKE) --no-print-directory drc-seeds DRC_CONFIG=signoff/bsc_eco2.toml DRC_OUT=$(ECO2_DRC_OUT) \
+	  DRC_SEEDS="$(ECO2_DRC_SEEDS)"
+
+eco2-drc-windows:
+	mkdir -p $(ECO2_DIR)/drc_windows
+	: > $(ECO2_DIR)/drc_windows/none.txt
+	$(KLAYOUT_PYTHON) flow/eco_drc_windows.py --start $(LP_FINAL)/bsc.def --eco $(ECO2_FINAL)/bsc.def \
+	  --eco-route $(ECO2_ROUTE)/bsc.def --added $(ECO2_DIR)/drc_windows/none.txt --removed $(ECO2_DIR)/drc_windows/none.txt \
+	  --lef $(ECO2_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(ECO2_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	  --lef $(ECO2_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef --lef $(ECO2_PLATFORM)/lef/fakeram_256x64.lef \
+	  --require-all --out $(ECO2_DIR)/drc_windows.txt $(ECO2_DRC_RUNS)

@@ -116,6 +116,29 @@ Make targets
        ``make lp-integration-figures``, ``make lp-picture``
      - the low-power implementation's hand-off views, checked, its port groups, integration
        figures, its picture and the picture with the spare groups highlighted
+   * - ``make eco2-src``, ``make eco2-synth``
+     - ECO 2's patched copy in ``build/eco2/src`` (``eco/eco2.patch`` on the low-power copy) and
+       its synthesis, for sign-off's equivalence and the net list proof
+   * - ``make eco2-bench``, ``make eco2-bench-base``
+     - the six cases of ECO 2, each on the patched RTL (must pass) and on release 1.4's RTL
+       under the same bench (each must fail with an error line naming it)
+   * - ``make eco2-netlist-check``, ``make eco2-tap-screen``
+     - the net list applied to release 1.4's final netlist and proved equal to the patched
+       RTL's synthesis, a net list without the ``ID`` tap that must fail, and the tap's screen
+   * - ``make eco2``, ``make eco2-route``, ``make eco2-final``
+     - the metal-only change on release 1.4's final database (touched-net listing, routing of
+       the changed nets, DEF compare and layer compare), then the flow's final stage
+   * - ``make eco2-signoff``, ``make eco2-checks``
+     - sign-off of ``signoff/bsc_eco2.toml`` and the own checks: chains, spares, placed design,
+       layers and their bad inputs, scan flush, four-state check, equivalence, grid, power
+       split, gate list, clock insertion, macro clock check and the tapped leaf's table
+   * - ``make -j 4 eco2-drc-seeds``, ``make eco2-drc-windows``
+     - sign-off's DRC draws on the ECO layout (``ECO2_DRC_SEEDS``) and the windows that hold a
+       changed net's shape, each of which some draw must cover
+   * - ``make eco2-handoff``, ``make eco2-views``, ``make eco2-lef-pins``,
+       ``make eco2-integration-figures``, ``make eco2-worst-paths``, ``make eco2-picture``
+     - ECO 2's hand-off views with their checks, the abstract's pins against release 1.4's,
+       integration figures, port groups, and the pictures of the layout and of the change
    * - ``make ci``
      - the landing check (the test command)
 
@@ -124,8 +147,8 @@ Release runs
 
 ``make signoff SIGNOFF_FLAGS=--release`` is the release run. It is made in a fresh clone of
 the release commit with ``build/`` a link to an empty folder, and signs off release 1.0, the
-ECO of release 1.1, the speed grade and the low-power implementation with the release bars,
-each followed by the project's own scripts. The hand-off targets follow in the same clone. The
+ECO of release 1.1, the speed grade, the low-power implementation and ECO 2 on it with the
+release bars, each followed by the project's own scripts. The hand-off targets follow in the same clone. The
 commands of each release are given in the Uzhhorod-BSC releases, section "Rebuilding".
 
 Continuous integration
@@ -143,8 +166,9 @@ runs two streams side by side, and neither remakes the other's stamps.
 - The second stream runs the low-power implementation's lock, design, bench and mutant checks,
   its flow through placement with the same placed and floorplan checks, the tie-net and spare
   flop bad inputs of those checks, the spare check and its three bad layouts, its early sign-off run,
-  equivalence of its placed netlist, its unit proofs and the ICG view script's bad inputs. Its
-  log is printed after the first stream's.
+  equivalence of its placed netlist, its unit proofs and the ICG view script's bad inputs. It
+  ends with ECO 2's lock, design and bench checks on the patched copy and the six ECO 2 cases
+  on both RTLs. Its log is printed after the first stream's.
 
 Release 1.0's mutants and the speed grade's mutants, flow, unit proofs and even-distance check
 run in ``make signoff`` only, because their RTL no longer changes. A fresh clone of commit

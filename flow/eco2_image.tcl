@@ -37,11 +37,14 @@ close $channel
 foreach name $nets {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
-    error "eco2_image: no net $name"
+    puts "eco2_image: no net $name"
+    exit 1
   }
   if {[regexp {^spare_[0-9]+_lo$} $name]} continue
   gui::highlight_net $name 1
-  grow [[$net getWire] getBBox]
+  foreach iterm [$net getITerms] {
+    grow [[$iterm getInst] getBBox]
+  }
 }
 
 gui::set_display_controls "Layers/*" visible true

@@ -406,6 +406,7 @@ def main():
     parser.add_argument("--removed", required=True, help="instance and master of each cell that the ECO removed")
     parser.add_argument("--lef", action="append", help=f"LEF with the cells' sizes (default {DEFAULT_LEFS})")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--require-all", action="store_true", help="fail unless the draws cover every target window")
     parser.add_argument("runs", nargs="+", help="sign-off drc output folders")
     args = parser.parse_args()
 
@@ -566,6 +567,8 @@ def main():
     say(f"not covered: {len(missed)}")
     for window in missed:
         say(f"  {label(window):<7} {'+'.join(sorted(reasons[window]))}")
+    if args.require_all and missed:
+        fail(f"{len(missed)} target windows drawn by no run")
     finish()
 
 
