@@ -303,6 +303,33 @@ scan_ctrl_outputs  BUFx2_ASAP7_75t_R                                            
 =================  ===================================================================================================================  ===============  =======  =======  =======
 
 
+Release 1.5 (ECO 2 on release 1.4)
+----------------------------------
+
+Release 1.5 is release 1.4's layout changed in metal alone. Die, pins, pin order, layers,
+modes, resets, port budgets and the clock tree are release 1.4's, and the abstract has the same
+297 pins in name, order, direction, layer and shape (``make eco2-lef-pins``, run r29). What
+software and the top level must know:
+
+- ``ID`` reads 0xB5C0_0302 with two engines. Software tells release 1.5 from release 1.4 by
+  bits [15:8] (3 against 2).
+- A write and a read that wait together at the control port are taken in turn: after a write
+  the read, after a read the write, the write first after ``ctrl_rst_n``. A status poll beside a
+  run of back-to-back writes (a twiddle or tracker load) now waits for at most one more write.
+  A core reset leaves the order as it was (interface, "Control port").
+- The ``ctrl_*`` inputs keep +819.7 ps of setup at SS inside their 1,050 ps budget (release 1.4:
+  +900.4 ps), since ``ctrl_awvalid`` passes two spare gates more. Hold at FF is +5.8 ps. Every
+  other port group is as in release 1.4.
+- Power (56.42 mW on the workload at TT, 12.40 mW of it outside the SRAMs), static drop (0.55%
+  VDD, 0.57% VSS) and clock insertion (``core_clk`` 277.3 ps, ``ctrl_clk`` 281.8 ps at SS) are
+  release 1.4's within 0.1 ps and 0.01 mW.
+- Chain 7 has 267 flops (one spare flop stitched in); the other seven chains are unchanged.
+  Test programs take the chain file of release 1.5.
+
+``make eco2-handoff`` builds its views into ``build/eco2/handoff/`` from its sign-off run, as
+for release 1.4. The SDC read back within 0.29 ps of sign-off in both modes at SS, TT and FF,
+and the abstract lists 295 signal pins on M5 and 2 supply pins on M7 (run r29).
+
 Low-power implementation (releases 1.3 and 1.4)
 -----------------------------------------------
 

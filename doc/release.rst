@@ -82,10 +82,26 @@ or rests on an estimate.
   to 4) covered 237 of its 496 windows with no judged marker, and the others are unchecked (run
   r28); the draws of run r25 (286 windows) were on release 1.3's layout. Global route ends with 7 gcell edges one track over (run r26), and its
   gate-level runs take four times the speed grade's time in sign-off's simulator (run r23).
-- Low-power implementation, release 1.4: the chain-balance rule for a fix that stitches spare
-  flops (plan, "Using a spare") has no test until the first metal-only fix. The spare check's
-  worst figure (23.87 um) leaves 1.1 um to the 25 um limit at the seam between a row S channel
-  group and the band row above it (run r26).
+- Low-power implementation, release 1.4: the spare check's worst figure (23.87 um) leaves 1.1
+  um to the 25 um limit at the seam between a row S channel group and the band row above it (run
+  r26). The chain rule for a fix that stitches spare flops is tested on ECO 2 (run r29).
+- ECO 2 (release 1.5): the release run from a fresh clone has not been made. The layout is
+  signed off in the working tree (run r29, SIGNOFF PASS with 29 checks).
+- ECO 2: eqcheck gives no answer on the final netlist against the patched RTL ("no relation
+  between the registers was found", exit 2), with the hints of either synthesis. The own proof
+  is made in two steps instead (``make eco2-equiv``): the patched RTL against its synthesis in
+  eqcheck, and the final netlist against that synthesis register by register. Sign-off's equiv
+  and rtl checks pass on the final netlist.
+- ECO 2: the used spares leave the nearby cells up to 43.98 um of wire from an unused spare of
+  some kind (1,790 cells beyond 25 um), which limits the next fix around groups 7, 8 and 52. The
+  power split still counts the 8 used spares on the spare row (0.00 mW).
+- ECO 2: sign-off's default DRC draw and seeds 1 to 8 on the ECO layout are clean, and together
+  drew 17 of the 18 windows that hold a shape of a changed net. Window 17,14 (north band, x 167
+  to 177 um) was drawn by none of them and is unchecked (run r29).
+- ECO 2: the hand-off timing views of the ECO layout are pessimistic for hold at
+  ``ctrl_awvalid`` by 15.3 ps at SS and 9.7 ps at TT against flat timing, beyond the 8 ps that
+  ``make eco2-views`` allows, so that check fails. At FF, where hold binds, the view is within
+  7.2 ps. The input now drives a spare inverter about 20 um away (run r29).
 
 Release 1.4
 -----------

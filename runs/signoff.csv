@@ -47,6 +47,22 @@ bsc_eco1,setup_slack_ns,0.074156
 bsc_eco1,synth_cells,47673
 bsc_eco1,timed_endpoints,46150
 bsc_eco1,wire_length_um,644773
+bsc_eco2,bench_butterfly_engines,2
+bsc_eco2,bench_measurement_cycles,26934
+bsc_eco2,cell_area_um2,8192.18
+bsc_eco2,core_area_um2,44584.6
+bsc_eco2,die_area_um2,46543
+bsc_eco2,excepted_endpoints,4
+bsc_eco2,exceptions,5
+bsc_eco2,hold_slack_ns,0.005763
+bsc_eco2,max_delays_ns,1.16257
+bsc_eco2,measurement_cycle_engines,53868
+bsc_eco2,period_ns,1.16257
+bsc_eco2,power_mw,56.4204
+bsc_eco2,setup_slack_ns,0.085497
+bsc_eco2,synth_cells,41086
+bsc_eco2,timed_endpoints,46366
+bsc_eco2,wire_length_um,613422
 bsc_lp,bench_butterfly_engines,2
 bsc_lp,bench_measurement_cycles,26934
 bsc_lp,cell_area_um2,8088.18
