@@ -1433,9 +1433,9 @@ eco2-checks: eco2
 	+$(ECO2_MAKE) checks FINAL_DIR=$(ECO2_FINAL)
 	$(MAKE) --no-print-directory eco2-power-split eco2-gate-list eco2-clock-insertion eco2-macro-clock-bad eco2-leaf
 
-# Equivalence in two steps: the patched RTL against its synthesis in eqcheck, then the final
+# Equivalence in two steps: the patched RTL against its synthesis in the equivalence checker, then the final
 # netlist against that synthesis register by register, the spare flop paired with last_write.
-# eqcheck on the final netlist against the RTL found no relation between the registers (exit 2),
+# The checker on the final netlist against the RTL gave no answer (run r29),
 # since the final netlist has release 1.4's structure and the hints follow the new synthesis.
 ECO2_FINAL_CHECK = $(ECO2_DIR)/final_check
 

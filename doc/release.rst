@@ -87,10 +87,10 @@ or rests on an estimate.
   r26). The chain rule for a fix that stitches spare flops is tested on ECO 2 (run r29).
 - ECO 2 (release 1.5): the release run from a fresh clone has not been made. The layout is
   signed off in the working tree (run r29, SIGNOFF PASS with 29 checks).
-- ECO 2: eqcheck gives no answer on the final netlist against the patched RTL ("no relation
-  between the registers was found", exit 2), with the hints of either synthesis. The own proof
+- ECO 2: the project's equivalence checker gives no answer on the final netlist against the
+  patched RTL, with the hints of either synthesis (tool log ``tools/logs/r29-eqcheck.txt``). The own proof
   is made in two steps instead (``make eco2-equiv``): the patched RTL against its synthesis in
-  eqcheck, and the final netlist against that synthesis register by register. Sign-off's equiv
+  the checker, and the final netlist against that synthesis register by register. Sign-off's equiv
   and rtl checks pass on the final netlist.
 - ECO 2: the used spares leave the nearby cells up to 43.98 um of wire from an unused spare of
   some kind (1,790 cells beyond 25 um), which limits the next fix around groups 7, 8 and 52. The

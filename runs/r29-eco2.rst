@@ -3,7 +3,7 @@ r29: ECO 2 on release 1.4's routed database
 
 ECO 2 (plan, "Metal-only ECO 2 on the tape-out base (release 1.5)") was applied to release 1.4's
 final low-power database as ``make lp-final`` rebuilds it (final DEF 113b66f8...), with ``make
-eco2 THREADS=8`` in ``/work/main`` at commit d486307's flow inputs, then signed off with
+eco2 THREADS=8`` in ``/work/main`` at the flow inputs of commit d486307, then signed off with
 ``signoff run signoff/bsc_eco2.toml --record -j 8``. Build paths below are relative to the
 project root.
 
@@ -132,17 +132,43 @@ Equivalence
 -----------
 
 Sign-off's equiv (final netlist against the patched RTL's synthesis) and rtl pass. Our own
-eqcheck run of the final netlist against the patched RTL ended with no answer (exit 2, "no
-relation between the registers was found"), with either synthesis's hints, while release 1.4's
+equivalence check of the final netlist against the patched RTL ended with no answer, with the spare flop compared
+under ``last_write``'s name and with either synthesis's hints (``tools/logs/r29-eqcheck.txt``), while release 1.4's
 netlist against its RTL proves in the same job. The final netlist has release 1.4's structure,
 so neither set of hints matches both sides. The own proof is therefore made in two steps
-(``make eco2-equiv``): eqcheck proves the patched RTL equal to its synthesis (EQUIVALENT, mode
-replace), and ``flow/eco_diff.py`` proves the final netlist equal to that synthesis register by
+(``make eco2-equiv``): the checker proves the patched RTL equal to its synthesis, and ``flow/eco_diff.py`` proves the final netlist equal to that synthesis register by
 register (12,736 pairs, ``spare_8_dff0`` paired with ``last_write``). The direct run is kept in
 this record as a miss.
+
+Hand-off
+--------
+
+``make eco2-handoff`` wrote the views from this sign-off run. The SDC read back within -0.29 to
++0.07 ps of sign-off in both modes at SS, TT and FF, the abstract has 295 signal pins on M5 and 2
+supply pins on M7, and ``make eco2-lef-pins`` finds its 297 pins equal to release 1.4's in name,
+order, direction, use, layer and shape. ``make eco2-views`` fails::
+
+    control_*       hold     69    144.7    144.5     +7.2  ctrl_awvalid rise
+    FAIL SS view: control_* hold pessimistic by 15.3 ps at ctrl_awvalid rise, more than 8 ps
+    FAIL TT view: control_* hold pessimistic by 9.7 ps at ctrl_awvalid rise, more than 8 ps
+
+The view's hold requirement at ``ctrl_awvalid`` is larger than flat timing gives at SS and TT,
+which errs on the safe side. At FF, where hold binds, it is within 7.2 ps. The input now drives
+a spare inverter about 20 um away besides the ``AND2``, and we did not find why the model writer
+keeps the extra margin there; this stays a listed miss. ``make eco2-integration-figures`` gave
+release 1.4's tables, with ``ctrl_clk`` at 269 registers (mean 276.3 ps at SS, +0.1 ps).
+
+DRC
+---
+
+``make eco2-drc-windows`` finds 18 windows that hold a shape of a changed net (13 changed and 8
+new nets, no cell added or removed). Sign-off's default draw and seeds 1 to 8 (``make -j 2
+eco2-drc-seeds DRC_THREADS=3``, about 20 minutes a pair) are all clean and drew 17 of them.
+Window 17,14 (x 167 to 177 um, y 133 to 143 um, the north band west of group 8) was drawn by
+none, so it is unchecked and the target fails (``runs/excerpts/r29-eco2.txt``).
 
 Not checked here
 ----------------
 
-- DRC windows and the hand-off views are given in the sections below once made.
 - The release run of 1.5 from a fresh clone.
+- DRC in window 17,14, and the windows that no draw of release 1.4 reached.

@@ -81,7 +81,7 @@ The full text of each item is in [Uzhhorod-BSC releases, section "Open items"](d
 - The low-power top is compared with release 1.1's in lockstep, not proved.
 - Clock insertion is about 40 ps longer than release 1.1's, which the top level must balance.
 - Release 1.5 has not yet had its release run from a fresh clone.
-- eqcheck gives no answer on ECO 2's final netlist against the patched RTL, so that proof is made in two steps (RTL to its synthesis, then the final netlist to the synthesis).
+- The equivalence checker gives no answer on ECO 2's final netlist against the patched RTL, so that proof is made in two steps (RTL to its synthesis, then the final netlist to the synthesis).
 - With ECO 2's spares used, 1,790 function cells lie over 25 um from an unused spare of some kind (worst 43.98 um).
 - `ctrl_irq` under a core reset alone is checked only where a run has an interrupt enabled.
 - The ECO stage pairs registers by name and stops on a change that renames or moves one.
