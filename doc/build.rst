@@ -172,6 +172,6 @@ runs two streams side by side, and neither remakes the other's stamps.
 
 Release 1.0's mutants and the speed grade's mutants, flow, unit proofs and even-distance check
 run in ``make signoff`` only, because their RTL no longer changes. A fresh clone of commit
-b4b1420 with an empty ``HOME`` on 8 threads took 16 min 13 s with the spare checks in the
-second stream (run r27; commit 50cfc99 took 15 min 22 s in run r25, and the same checks one
+9708e25 with an empty ``HOME`` on 8 threads took 22 min 27 s with the ECO 2 checks in the
+second stream (run r29; commit b4b1420 took 16 min 13 s in run r27; commit 50cfc99 took 15 min 22 s in run r25, and the same checks one
 after another took about 25 minutes).

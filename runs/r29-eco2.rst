@@ -167,6 +167,14 @@ eco2-drc-seeds DRC_THREADS=3``, about 20 minutes a pair) are all clean and drew 
 Window 17,14 (x 167 to 177 um, y 133 to 143 um, the north band west of group 8) was drawn by
 none, so it is unchecked and the target fails (``runs/excerpts/r29-eco2.txt``).
 
+CI
+--
+
+``.ci/run`` in a fresh clone of commit 9708e25 with an empty ``HOME`` passed in 22 min 27 s
+(run r27: 16 min 13 s). The low-power stream, which now ends with ECO 2's design and bench
+checks and the six cases on both RTLs one by one, is the longer one. We did not time its parts,
+so the share of the new checks in the 6 minutes gained is not known.
+
 Not checked here
 ----------------
 
