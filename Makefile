@@ -1533,7 +1533,7 @@ eco2-tap-screen:
 # that hold a shape of a changed net, which the draws together must all have covered. No cell
 # was added or removed, so only the rerouted nets mark windows.
 ECO2_DRC_OUT   = $(ECO2_DIR)/signoff_drc
-ECO2_DRC_SEEDS ?= 1 2 3 4
+ECO2_DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14
 ECO2_DRC_RUNS  = $(ECO2_SIGNOFF_OUT) $(foreach seed,$(ECO2_DRC_SEEDS),$(ECO2_DRC_OUT)_$(seed))
 
 .PHONY: eco2-drc-seeds eco2-drc-windows

@@ -95,9 +95,9 @@ or rests on an estimate.
 - ECO 2: the used spares leave the nearby cells up to 43.98 um of wire from an unused spare of
   some kind (1,790 cells beyond 25 um), which limits the next fix around groups 7, 8 and 52. The
   power split still counts the 8 used spares on the spare row (0.00 mW).
-- ECO 2: sign-off's default DRC draw and seeds 1 to 8 on the ECO layout are clean, and together
-  drew 17 of the 18 windows that hold a shape of a changed net. Window 17,14 (north band, x 167
-  to 177 um) was drawn by none of them and is unchecked (run r29).
+- ECO 2: sign-off's DRC runs on samples of windows, so covering the 18 windows that hold a
+  shape of a changed net took the default draw and seeds 1 to 14 (all clean, run r29). The
+  ECO layout's other windows are checked only as far as those draws reached.
 - ECO 2: the hand-off timing views of the ECO layout are pessimistic for hold at
   ``ctrl_awvalid`` by 15.3 ps at SS and 9.7 ps at TT against flat timing, beyond the 8 ps that
   ``make eco2-views`` allows, so that check fails. At FF, where hold binds, the view is within

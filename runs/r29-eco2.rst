@@ -162,10 +162,11 @@ DRC
 ---
 
 ``make eco2-drc-windows`` finds 18 windows that hold a shape of a changed net (13 changed and 8
-new nets, no cell added or removed). Sign-off's default draw and seeds 1 to 8 (``make -j 2
-eco2-drc-seeds DRC_THREADS=3``, about 20 minutes a pair) are all clean and drew 17 of them.
-Window 17,14 (x 167 to 177 um, y 133 to 143 um, the north band west of group 8) was drawn by
-none, so it is unchecked and the target fails (``runs/excerpts/r29-eco2.txt``).
+new nets, no cell added or removed). Sign-off's default draw and seeds 1 to 14 (``make -j 4
+eco2-drc-seeds DRC_THREADS=3``, about 20 minutes a batch) are all clean. After seed 10 one
+window, 17,14 (x 167 to 177 um, y 133 to 143 um, the north band west of group 8), was still
+undrawn and ``make eco2-drc-windows`` failed; seed 11 drew it, and the check
+passes with every target window drawn (``runs/excerpts/r29-eco2.txt``).
 
 CI
 --
@@ -179,4 +180,4 @@ Not checked here
 ----------------
 
 - The release run of 1.5 from a fresh clone.
-- DRC in window 17,14, and the windows that no draw of release 1.4 reached.
+- The windows of the ECO layout that hold no changed shape and that no draw reached.

@@ -50,7 +50,7 @@ figures (run r26) where they differ. The release run of 1.5 from a fresh clone i
 | size | about 48,000 instances | 41,086 cells and 22 macros at synthesis of the patched copy, 52,014 routed, spares apart | r29, size | 41,154 at synthesis |
 | spare cells | every unused spare as in release 1.4; the distance figure reported | 8 of 840 used (groups 7, 8 and 52); worst distance to an unused spare 43.98 um (reported, not held) | r29, `make eco2-spare-check` | none used, worst 23.87 um |
 | scan | 8 chains, each at its base length plus its stitched spares | 1,484 to 1,485 in the core chains, 267 in chain 7 (266 + `spare_8_dff0`); flush passes | r29, `make eco2-check-floorplan`, scan flush | 266 in chain 7 |
-| DRC, LVS, routing | no marker | 0 router violations, lvs passes, drc clean on every draw; 17 of the 18 windows that hold a changed shape drawn | r29 | |
+| DRC, LVS, routing | no marker | 0 router violations, lvs passes, drc clean on 15 draws, which cover all 18 windows that hold a changed shape | r29 | |
 | function | release 1.4's, with the control port's alternation and `ID` version 3 | bench 12 of 12 runs (with the six ECO 2 cases) on RTL and netlists; final netlist equal to the patched RTL's synthesis | r29, bench, gatesim, equiv, rtl | write first at every meeting, `ID` version 2 |
 
 The figures come from run r29 on the ECO 2 layout and from run r26 for release 1.4. Release 1.4's
