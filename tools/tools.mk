@@ -28,6 +28,10 @@ orfs_current = $(foreach suffix,odb sdc,-o $(ORFS_RESULTS)/$(1).$(suffix))
 # Sessions on a saved step: the layout tool reads its own database, and DEF goes out.
 layout_session = $(LAYPNR) -threads $(THREADS) -exit
 
+# Timing views are written with the session options in tools/view_options.tcl, so that the views
+# time gates as sign-off's timer does.
+view_session = VIEW_OPTIONS=$(ROOT)/tools/view_options.tcl $(LAYPNR) -threads $(THREADS) -exit
+
 # Stamps record the version, so that a new release redoes the stages it runs.
 layout_version = $(shell $(LAYPNR) --version)
 
