@@ -541,7 +541,7 @@ handoff: $(HANDOFF_DIR)/SHA256SUMS
 $(STAMP_DIR)/handoff: $(FINAL_DIR)/bsc.gds $(HANDOFF_SDC) flow/pin_order.txt flow/make_platform.py \
                       flow/write_timing_view.tcl flow/write_abstract.tcl flow/check_abstract.tcl \
                       flow/check_timing_views.tcl flow/ir_readme.py flow/write_handoff_sdc.tcl flow/check_handoff_sdc.tcl \
-                      flow/icg_views.py \
+                      flow/icg_views.py tools/view_options.tcl \
                       signoff/bsc.toml signoff/bsc.limits.toml $(PLATFORM_DIR)/.done FORCE
 	+$(call write_stamp,$(layout_version),$(addprefix $(FINAL_DIR)/bsc.,def v spef) $(SIGNOFF_OUT)/report.json \
 	  $(SIGNOFF_SDC) $(shell find $(SIGNOFF_IR) -type f 2>/dev/null | LC_ALL=C sort),$(HANDOFF_DIR)/SHA256SUMS)
@@ -577,7 +577,7 @@ handoff-views: $(ICG_VIEW_DIR)/.done
 	for corner in $(VIEW_CORNERS); do \
 	  PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner DEF=$(HANDOFF_LAYOUT)/bsc.def SPEF=$(HANDOFF_LAYOUT)/bsc.spef \
 	    SDC=$(HANDOFF_WORK)/bsc_func.sdc LIB=$(HANDOFF_WORK)/out/bsc_$$corner.lib \
-	    $(layout_session) flow/write_timing_view.tcl > $(HANDOFF_WORK)/timing_$$corner.log 2>&1 \
+	    $(view_session) flow/write_timing_view.tcl > $(HANDOFF_WORK)/timing_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/timing_$$corner.log; exit 1; }; \
 	done
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(HANDOFF_LAYOUT)/bsc.def LEF=$(HANDOFF_WORK)/out/bsc.lef \

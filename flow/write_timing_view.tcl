@@ -29,4 +29,8 @@ set_propagated_clock [all_clocks]
 
 # The model would otherwise carry the source latency into every arc.
 set_clock_latency -source 0 [all_clocks]
+
+# The writing tool's own session options (VIEW_OPTIONS, required): gates are timed as sign-off
+# times them.
+source $::env(VIEW_OPTIONS)
 write_timing_model -library_name bsc_$corner $::env(LIB)
