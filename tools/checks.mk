@@ -28,6 +28,20 @@ equiv_job_command = sed -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(pat
 
 equiv_command = cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml
 
+# A netlist as the reference: the kit libraries of every Vt that it instantiates, and the job
+# without hints, which map RTL to synthesis. A bad candidate must end NOT-EQUIVALENT with exit 1;
+# no answer (exit 2) does not count as its failure.
+EQUIV_NETLIST_GROUPS = AO OA INVBUF SIMPLE SEQ
+equiv_netlist_reference_command = $(GATESYN) ref --top bsc \
+  $(foreach vt,LVT RVT SLVT,$(foreach group,$(EQUIV_NETLIST_GROUPS),--lib $(wildcard $(EQUIV_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+  --lib $(EQUIV_LIB)/fakeram_256x64.lib --remove-port scan_out \
+  --threads $(THREADS) --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(EQUIV_REFERENCE)
+
+equiv_netlist_job_command = $(equiv_job_command) && sed -i '/^hints:/d' $(EQUIV_DIR)/job.yaml
+
+equiv_different_command = cd $(EQUIV_DIR) && { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+  grep "Verdict" run.log | tail -1; test $$status -eq 1 && grep -q "Verdict: NOT-EQUIVALENT" run.log; }
+
 .PHONY: eqcheck
 eqcheck: equiv
 
