@@ -226,6 +226,29 @@ equiv:
 	$(equiv_command) > $(EQUIV_DIR)/run.log 2>&1 || (tail -5 $(EQUIV_DIR)/run.log; exit 1)
 	tail -1 $(EQUIV_DIR)/run.log
 
+# Equivalence of a netlist with another netlist of the same design, such as a layout's netlist
+# with the synthesis that it was made from. EQUIV_DIFFERENT=1 runs a bad candidate, which must be
+# found different.
+EQUIV_REFERENCE ?=
+EQUIV_DIFFERENT ?=
+
+.PHONY: equiv-netlists
+equiv-netlists:
+	test -s $(EQUIV_NETLIST) || (echo "equiv-netlists: no netlist $(EQUIV_NETLIST)" >&2; exit 1)
+	test -s $(EQUIV_REFERENCE) || (echo "equiv-netlists: no reference $(EQUIV_REFERENCE)" >&2; exit 1)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(equiv_netlist_reference_command) > $(EQUIV_DIR)/reference.log 2>&1 || (tail -20 $(EQUIV_DIR)/reference.log; exit 1)
+	$(PYTHON) flow/drop_ports.py --netlist $(EQUIV_NETLIST) --port scan_out --out $(EQUIV_DIR)/in/bsc.v
+	$(equiv_netlist_job_command)
+ifeq ($(EQUIV_DIFFERENT),1)
+	$(equiv_different_command)
+	@echo "equiv-netlists: the bad candidate was found different, as it should be"
+else
+	$(equiv_command) > $(EQUIV_DIR)/run.log 2>&1 || (tail -5 $(EQUIV_DIR)/run.log; exit 1)
+	tail -1 $(EQUIV_DIR)/run.log
+endif
+
 # Scan shift through every chain of a netlist.
 SCAN_DIR      = $(BUILD)/bsc/scan
 SCAN_NETLIST ?= $(PLACE_DIR)/bsc.v
@@ -1438,6 +1461,29 @@ eco2-checks: eco2
 # The checker on the final netlist against the RTL gave no answer (run r29),
 # since the final netlist has release 1.4's structure and the hints follow the new synthesis.
 ECO2_FINAL_CHECK = $(ECO2_DIR)/final_check
+
+# The second step again in the equivalence checker: the final netlist, its spare flop under
+# last_write's name, against the patched synthesis as the reference (run r30). The bad candidate
+# feeds the spare flop its own output.
+ECO2_EQUIV_FINAL = $(ECO2_DIR)/equiv_final
+
+.PHONY: eco2-equiv-final eco2-equiv-final-bad
+
+eco2-equiv-final: eco2-synth
+	rm -rf $(ECO2_EQUIV_FINAL)
+	mkdir -p $(ECO2_EQUIV_FINAL)
+	$(PYTHON) flow/drop_ports.py --netlist $(ECO2_FINAL)/bsc.v --rename '$(ECO2_PAIR)' --out $(ECO2_EQUIV_FINAL)/bsc.v
+	+$(ECO2_MAKE) equiv-netlists EQUIV_NETLIST=$(ECO2_EQUIV_FINAL)/bsc.v EQUIV_REFERENCE=$(ECO2_SYNTH) \
+	  EQUIV_DIR=$(REAL_BUILD)/eco2/bsc/equiv_final
+
+eco2-equiv-final-bad: eco2-synth
+	rm -rf $(ECO2_EQUIV_FINAL)_bad
+	mkdir -p $(ECO2_EQUIV_FINAL)_bad
+	$(PYTHON) flow/drop_ports.py --netlist $(ECO2_FINAL)/bsc.v --rename '$(ECO2_PAIR)' --out $(ECO2_EQUIV_FINAL)_bad/good.v
+	sed 's/\.D(eco2_last_write_d)/.D(eco2_last_write_n)/' $(ECO2_EQUIV_FINAL)_bad/good.v > $(ECO2_EQUIV_FINAL)_bad/bsc.v
+	test "$$(cmp -l $(ECO2_EQUIV_FINAL)_bad/good.v $(ECO2_EQUIV_FINAL)_bad/bsc.v | wc -l)" -gt 0
+	+$(ECO2_MAKE) equiv-netlists EQUIV_NETLIST=$(ECO2_EQUIV_FINAL)_bad/bsc.v EQUIV_REFERENCE=$(ECO2_SYNTH) \
+	  EQUIV_DIR=$(REAL_BUILD)/eco2/bsc/equiv_final_bad EQUIV_DIFFERENT=1
 
 eco2-equiv: eco2-synth
 	+$(ECO2_MAKE) equiv EQUIV_NETLIST=$(ECO2_SYNTH) EQUIV_DIR=$(REAL_BUILD)/eco2/bsc/equiv_synth
