@@ -1441,7 +1441,7 @@ ECO2_SIGNOFF_OUT ?= $(BUILD)/signoff/bsc_eco2
 ECO2_LEAF         = clknet_leaf_5_ctrl_clk
 ECO2_MACRO_BAD    = $(ECO2_DIR)/macro_clock_bad
 
-.PHONY: eco2-signoff eco2-checks eco2-equiv eco2-power-split eco2-gate-list eco2-clock-insertion eco2-macro-clock-bad eco2-leaf
+.PHONY: eco2-signoff eco2-checks eco2-equiv eco2-power-split eco2-power-split-bad eco2-gate-list eco2-clock-insertion eco2-macro-clock-bad eco2-leaf
 
 eco2-signoff: eco2
 	signoff run signoff/bsc_eco2.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(ECO2_SIGNOFF_OUT)
@@ -1452,9 +1452,9 @@ eco2-checks: eco2
 	$(MAKE) --no-print-directory eco2-check-floorplan eco2-spare-check eco2-check-placed eco2-layers eco2-checks-bad
 	+$(LP_MAKE) scan-flush SCAN_NETLIST=$(ECO2_FINAL)/bsc.v SCAN_CHAINS=$(ECO2_CHAINS) SCAN_DIR=$(ECO2_DIR)/scan
 	+$(ECO2_MAKE) xcheck xcheck-netlist XCHECK_NETLIST=$(ECO2_FINAL)/bsc.v
-	$(MAKE) --no-print-directory eco2-equiv
+	$(MAKE) --no-print-directory eco2-equiv eco2-equiv-final eco2-equiv-final-bad
 	+$(ECO2_MAKE) checks FINAL_DIR=$(ECO2_FINAL)
-	$(MAKE) --no-print-directory eco2-power-split eco2-gate-list eco2-clock-insertion eco2-macro-clock-bad eco2-leaf
+	$(MAKE) --no-print-directory eco2-power-split eco2-power-split-bad eco2-gate-list eco2-clock-insertion eco2-macro-clock-bad eco2-leaf
 
 # Equivalence in two steps: the patched RTL against its synthesis in the equivalence checker, then the final
 # netlist against that synthesis register by register, the spare flop paired with last_write.
@@ -1494,7 +1494,18 @@ eco2-equiv: eco2-synth
 
 eco2-power-split:
 	$(PYTHON) flow/power_split.py --run $(ECO2_SIGNOFF_OUT) --def $(ECO2_FINAL)/bsc.def --limits signoff/bsc_lp.limits.toml \
-	  --label "ECO 2" --units --logic-max $(LP_LOGIC_MW) --out $(ECO2_DIR)/power_split.txt
+	  --label "ECO 2" --units --logic-max $(LP_LOGIC_MW) --used-spares eco/eco2_nets.txt --used-unit u_ctrl_axi \
+	  --out $(ECO2_DIR)/power_split.txt
+
+# A net list that names a spare the layout lacks must fail the split.
+eco2-power-split-bad:
+	rm -rf $(ECO2_DIR)/power_split_bad
+	mkdir -p $(ECO2_DIR)/power_split_bad
+	{ cat eco/eco2_nets.txt; echo "spare_99_inv0 A eco2_none function"; } > $(ECO2_DIR)/power_split_bad/nets.txt
+	! $(PYTHON) flow/power_split.py --run $(ECO2_SIGNOFF_OUT) --def $(ECO2_FINAL)/bsc.def --limits signoff/bsc_lp.limits.toml \
+	  --used-spares $(ECO2_DIR)/power_split_bad/nets.txt > $(ECO2_DIR)/power_split_bad/split.log 2>&1
+	grep "FAIL 1 used spares not in instances.tsv, first spare_99_inv0" $(ECO2_DIR)/power_split_bad/split.log
+	@echo "eco2-power-split-bad: the net list with a missing spare failed, as it should"
 
 eco2-gate-list:
 	$(PYTHON) flow/gate_list.py --def $(ECO2_FINAL)/bsc.def --activity $(ECO2_SIGNOFF_OUT)/activity/activity.tcl \

@@ -88,8 +88,21 @@ def main():
     parser.add_argument("--label", default="")
     parser.add_argument("--units", action="store_true", help="add flops and clock gates by unit")
     parser.add_argument("--logic-max", type=float, help="largest logic power in mW")
+    parser.add_argument("--used-spares", help="an ECO's net list: its spare cells count as function cells")
+    parser.add_argument("--used-unit", default="top", help="the unit that the used spares serve")
     parser.add_argument("--out")
     args = parser.parse_args()
+
+    used = set()
+    if args.used_spares:
+        with open(args.used_spares) as handle:
+            for line in handle:
+                fields = line.split()
+                if fields and not fields[0].startswith("#") and fields[0].startswith("spare_"):
+                    used.add(fields[0])
+        if not used:
+            fail(f"no spare cell in {args.used_spares}")
+    seen_used = set()
 
     limits = tomllib.load(open(args.limits, "rb"))
     stated_mw = limits["power"]["macro_mw"][MACRO]
@@ -127,7 +140,9 @@ def main():
                 parts["macro other"] += total - clock - leakage
                 counts["macro clock pin"] += 1
                 continue
-            if inst.startswith("spare_"):
+            if inst in used:
+                seen_used.add(inst)
+            if inst.startswith("spare_") and inst not in used:
                 key = "spare cells"
             elif GATE.match(cell):
                 key = "clock gates"
@@ -141,10 +156,13 @@ def main():
             if not FILL.match(cell):
                 counts[key] += 1
             if key in ("flops", "clock gates"):
-                by_unit[unit_of(inst)][key] += total
-                by_unit[unit_of(inst)][key + " n"] += 1
+                unit = args.used_unit if inst in used else unit_of(inst)
+                by_unit[unit][key] += total
+                by_unit[unit][key + " n"] += 1
     if not rows:
         fail("instances.tsv holds no instance")
+    if used - seen_used:
+        fail(f"{len(used - seen_used)} used spares not in instances.tsv, first {sorted(used - seen_used)[0]}")
 
     macros = counts["macro clock pin"]
     parts["SRAM stated"] = macros * stated_mw
@@ -164,13 +182,17 @@ def main():
     row("clock gates", "clock gates", n=counts["clock gates"])
     row("clock tree", "clock tree", n=counts["clock tree"])
     row("other logic", "other logic", n=counts["other logic"])
-    row("spare cells, tie cells included", "spare cells", n=counts["spare cells"])
+    row("spare cells, tie cells included" if not used else "unused spares, tie cells included",
+        "spare cells", n=counts["spare cells"])
     row("logic (all but the SRAMs)", value=logic)
     row("SRAMs, Liberty: clock pin", "macro clock pin", n=macros)
     row("SRAMs, Liberty: leakage", "macro leakage")
     row("SRAMs, Liberty: other", "macro other")
     row(f"SRAMs, stated ({stated_mw} mW each)", "SRAM stated", n=macros)
     row("total (the run's power_mw)", value=total)
+    if used:
+        lines += ["", f"Used spares counted as function cells, under {args.used_unit}: {len(used)} "
+                      f"({', '.join(sorted(used))})"]
     if args.units:
         lines += ["", f"| {'unit':<16} | {'flops':>6} | {'flop mW':>8} | {'gates':>6} | {'gate mW':>8} |",
                   f"|{'-' * 18}|{'-' * 8}|{'-' * 10}|{'-' * 8}|{'-' * 10}|"]
