@@ -130,8 +130,13 @@ Make targets
        the changed nets, DEF compare and layer compare), then the flow's final stage
    * - ``make eco2-signoff``, ``make eco2-checks``
      - sign-off of ``signoff/bsc_eco2.toml`` and the own checks: chains, spares, placed design,
-       layers and their bad inputs, scan flush, four-state check, equivalence, grid, power
-       split, gate list, clock insertion, macro clock check and the tapped leaf's table
+       layers and their bad inputs, scan flush, four-state check, equivalence in two steps,
+       grid, power split with the used spares as function cells, gate list, clock insertion,
+       macro clock check and the tapped leaf's table
+   * - ``make eco2-equiv-final``, ``make eco2-equiv-final-bad``, ``make eco2-power-split-bad``
+     - parts of ``eco2-checks``: the final netlist against the patched synthesis in the
+       equivalence checker, a candidate whose spare flop reads its own output (must be found
+       different), and a net list that names a spare the layout lacks (the split must fail)
    * - ``make -j 4 eco2-drc-seeds``, ``make eco2-drc-windows``
      - sign-off's DRC draws on the ECO layout (``ECO2_DRC_SEEDS``) and the windows that hold a
        changed net's shape, each of which some draw must cover

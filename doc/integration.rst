@@ -326,13 +326,14 @@ software and the top level must know:
 - Chain 7 has 267 flops (one spare flop stitched in); the other seven chains are unchanged.
   Test programs take the chain file of release 1.5.
 
-``make eco2-handoff`` builds its views into ``build/eco2/handoff/`` from its sign-off run, as
-for release 1.4. The SDC read back within 0.29 ps of sign-off in both modes at SS, TT and FF,
-and the abstract lists 295 signal pins on M5 and 2 supply pins on M7 (run r29). The timing views
-are within 7.2 ps of flat timing at FF but 15.3 ps pessimistic for hold at ``ctrl_awvalid`` at
-SS (9.7 ps at TT), so ``make eco2-views`` fails its 8 ps bound there. ``make
-eco2-integration-figures`` gives release 1.4's tables below, except that ``ctrl_clk`` reaches 269
-registers (mean 276.3 ps at SS, 0.1 ps later).
+``make eco2-handoff`` builds its views into ``build/eco2/handoff/`` from its sign-off run, as for
+release 1.4. The SDC read back within 0.29 ps of sign-off in both modes at SS, TT and FF, and the
+abstract lists 295 signal pins on M5 and 2 supply pins on M7 (run r29). The timing views lie
+within -1.1 to +1.0 ps of flat timing at SS, TT and FF (``make eco2-views``, run r30). They time
+each input of a gate on its own, as sign-off does; the views of run r29 counted the two inputs of
+the spare AOI22 on ``ctrl_awvalid``'s path as switching together and asked 15.3 ps more hold there
+at SS. ``make eco2-integration-figures`` gives release 1.4's tables below, except that
+``ctrl_clk`` reaches 269 registers (mean 276.3 ps at SS, 0.1 ps later).
 
 Low-power implementation (releases 1.3 and 1.4)
 -----------------------------------------------

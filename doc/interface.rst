@@ -549,8 +549,8 @@ again completes normally.
 
 ``ctrl_irq`` is a flop of the slave. It takes the core's interrupt flop at every ``ctrl_clk``
 edge, except while the slave's registered reset is high, which follows the control flag one
-edge later. We count the rising edges of ``ctrl_clk`` from the one that first samples the pin
-at its new level (edge 1), so the flag changes at edge 2. The value after each edge is:
+edge later. The rising edges of ``ctrl_clk`` are counted from the one that first samples the
+pin at its new level (edge 1), so the flag changes at edge 2. The value after each edge is:
 
 .. list-table::
    :header-rows: 1

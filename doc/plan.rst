@@ -690,7 +690,7 @@ The fakeram model charges its clock-pin energy on every edge whatever ``ce_in`` 
 chip enables are high 17.1% of the time in the estimate banks, 31.3% in the twiddle banks and
 0.1% in the tracker. Gating each macro's clock with its chip enable removes about 43 mW of
 modelled power. A compiled SRAM draws less with ``ce_in`` low, so that part is an estimate of
-the model, and we quote it apart from the logic part.
+the model, and it is quoted apart from the logic part.
 
 Targets
 ~~~~~~~
@@ -1047,3 +1047,9 @@ Checks
 - Scan flush through all 8 chains, the four-state check, equivalence with the patched RTL, power
   split, clock insertion, the macro clock check, and hold and clock arrival at every sink of the
   tapped leaf against release 1.4's.
+- Equivalence runs in two steps, both in the equivalence checker: the patched RTL against its
+  synthesis, then the final netlist against that synthesis with the spare flop under
+  ``last_write``'s name. The checker gave no answer on the final netlist against the RTL
+  directly (run r29).
+- The power split counts the used spares as function cells of ``u_ctrl_axi`` and the unused ones
+  on the spare row.

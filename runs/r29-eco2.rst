@@ -131,7 +131,7 @@ Own checks
 Equivalence
 -----------
 
-Sign-off's equiv (final netlist against the patched RTL's synthesis) and rtl pass. Our own
+Sign-off's equiv (final netlist against the patched RTL's synthesis) and rtl pass. The own
 equivalence check of the final netlist against the patched RTL ended with no answer, with the spare flop compared
 under ``last_write``'s name and with either synthesis's hints (``tools/logs/r29-eqcheck.txt``), while release 1.4's
 netlist against its RTL proves in the same job. The final netlist has release 1.4's structure,
@@ -154,8 +154,10 @@ order, direction, use, layer and shape. ``make eco2-views`` fails::
 
 The view's hold requirement at ``ctrl_awvalid`` is larger than flat timing gives at SS and TT,
 which errs on the safe side. At FF, where hold binds, it is within 7.2 ps. The input now drives
-a spare inverter about 20 um away besides the ``AND2``, and we did not find why the model writer
-keeps the extra margin there; this stays a listed miss. ``make eco2-integration-figures`` gave
+a spare inverter about 20 um away besides the ``AND2``. Why the model writer kept the extra
+margin there was not found in this run, and it was listed as a miss. Run r30 found the cause:
+the router's timer counts the spare AOI22's two inputs on one net as switching together, and
+sign-off's timer does not. ``make eco2-integration-figures`` gave
 release 1.4's tables, with ``ctrl_clk`` at 269 registers (mean 276.3 ps at SS, +0.1 ps).
 
 DRC
@@ -173,7 +175,7 @@ CI
 
 ``.ci/run`` in a fresh clone of commit 9708e25 with an empty ``HOME`` passed in 22 min 27 s
 (run r27: 16 min 13 s). The low-power stream, which now ends with ECO 2's design and bench
-checks and the six cases on both RTLs one by one, is the longer one. We did not time its parts,
+checks and the six cases on both RTLs one by one, is the longer one. Its parts were not timed,
 so the share of the new checks in the 6 minutes gained is not known.
 
 Not checked here

@@ -36,7 +36,7 @@ In 1.1 the macro is clocked in every cycle and `ce_in` decides whether it acts. 
 macro's clock is gated by `req_q`, the signal that drives `ce_in`, and the address and write
 data registers are gated by `req`. The equivalence checker gave no answer on this pair (see
 `tools/logs/lp-units.txt`), because 1.1's address register is loaded in every cycle
-and 1.3's only with a request, and the two agree only while `req_q` is high. We prove it with
+and 1.3's only with a request, and the two agree only while `req_q` is high. It is proved in
 sby instead (`sram_proof.sh`).
 
 Both wrappers are read with their macro instance cut out, and `sram_miter.sv` puts each on a
