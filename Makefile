@@ -1443,7 +1443,8 @@ ECO2_MACRO_BAD    = $(ECO2_DIR)/macro_clock_bad
 
 .PHONY: eco2-signoff eco2-checks eco2-equiv eco2-power-split eco2-power-split-bad eco2-gate-list eco2-clock-insertion eco2-macro-clock-bad eco2-leaf
 
-eco2-signoff: eco2
+# Sign-off reads the patched copy's RTL and bench and its synthesis besides the layout.
+eco2-signoff: eco2 eco2-synth
 	signoff run signoff/bsc_eco2.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(ECO2_SIGNOFF_OUT)
 	$(MAKE) --no-print-directory eco2-checks
 
