@@ -85,23 +85,136 @@ or rests on an estimate.
 - Low-power implementation, release 1.4: the spare check's worst figure (23.87 um) leaves 1.1
   um to the 25 um limit at the seam between a row S channel group and the band row above it (run
   r26). The chain rule for a fix that stitches spare flops is tested on ECO 2 (run r29).
-- ECO 2 (release 1.5): the release run from a fresh clone has not been made. The layout is
-  signed off in the working tree (run r29, SIGNOFF PASS with 29 checks).
+- ECO 2 (release 1.5): ``make signoff`` from a fresh clone (run r30) passed the four other
+  configurations and failed ``bsc_eco2`` on a missing prerequisite. ECO 2's sign-off passed
+  in the same clone once ``eco2-signoff`` built the patched copy and its synthesis first; a
+  second fresh clone of the fixed commit has not been run.
 - ECO 2: the project's equivalence checker gives no answer on the final netlist against the
-  patched RTL, with the hints of either synthesis (tool log ``tools/logs/r29-eqcheck.txt``). The own proof
-  is made in two steps instead (``make eco2-equiv``): the patched RTL against its synthesis in
-  the checker, and the final netlist against that synthesis register by register. Sign-off's equiv
-  and rtl checks pass on the final netlist.
+  patched RTL directly (tool log ``tools/logs/r29-eqcheck.txt``). The own proof is made in two
+  steps, both in the checker (``make eco2-equiv``, ``make eco2-equiv-final``, run r30): the
+  patched RTL against its synthesis, then the final netlist against that synthesis. Sign-off's
+  equiv and rtl checks pass on the final netlist.
 - ECO 2: the used spares leave the nearby cells up to 43.98 um of wire from an unused spare of
-  some kind (1,790 cells beyond 25 um), which limits the next fix around groups 7, 8 and 52. The
-  power split still counts the 8 used spares on the spare row (0.00 mW).
+  some kind (1,790 cells beyond 25 um), which limits the next fix around groups 7, 8 and 52.
 - ECO 2: sign-off's DRC runs on samples of windows, so covering the 18 windows that hold a
   shape of a changed net took the default draw and seeds 1 to 14 (all clean, run r29). The
   ECO layout's other windows are checked only as far as those draws reached.
-- ECO 2: the hand-off timing views of the ECO layout are pessimistic for hold at
-  ``ctrl_awvalid`` by 15.3 ps at SS and 9.7 ps at TT against flat timing, beyond the 8 ps that
-  ``make eco2-views`` allows, so that check fails. At FF, where hold binds, the view is within
-  7.2 ps. The input now drives a spare inverter about 20 um away (run r29).
+
+Release 1.5
+-----------
+
+Release 1.5 is the tape-out product: release 1.4's low-power layout changed in metal alone by
+ECO 2 (Uzhhorod-BSC plan, section "Metal-only ECO 2 on the tape-out base (release 1.5)"). The
+control port takes a write and a read that wait in the same idle cycle in turn, and ``ID``
+reads version 3 (Uzhhorod-BSC interface, section "Control port"). Eight spare cells of groups 7,
+8 and 52 carry the change and one spare flop joins chain 7. No cell was added, removed, moved
+or resized, 21 nets were rerouted on M2 to M5, and V5, M6, V6 and M7 are release 1.4's shape by
+shape. The patch ``eco/eco2.patch`` applies to the low-power copy in ``build/eco2/src``, and
+releases 1.0, 1.1, the speed grade and 1.4 build as before. ``make signoff`` signs off all five
+configurations, ECO 2 with ``signoff/bsc_eco2.toml``.
+
+Release run
+~~~~~~~~~~~
+
+Release 1.5 was built in a fresh clone of commit 5b484be with ``build/`` a link to an empty
+folder (run r30). ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12 THREADS=8`` gave
+SIGNOFF PASS with the release bars for ``bsc`` (29 checks), ``bsc_eco1`` (30), ``bsc_983`` (29)
+and ``bsc_lp`` (29), each followed by the project's own scripts, and then SIGNOFF FAIL for
+``bsc_eco2``, in 10,615 s (177 min): its design, bench and netlist checks found no patched copy
+and no synthesis in the build folder, because ``eco2-signoff`` depended on the ECO layout alone,
+which needs neither. In the working tree both had been built before. Commit a5bc88f makes
+``eco2-signoff`` build them first. The clone was brought to that commit and ``make eco2-signoff
+SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12 THREADS=8`` ran on the same build folder: it built the
+patched copy and its synthesis, redid no layout stage, and gave SIGNOFF PASS with the
+release bars (30 checks; the record check found all 18 recorded figures of run r29 again), with
+the own scripts passing, in 3,556 s.
+
+The final DEFs came out as before: release 1.0 (6007f70020725177...), release 1.1
+(28451dbe54f28a57...), the speed grade (ad7b4fe8c8c39429...), release 1.4
+(113b66f8b7388a24...) and ECO 2 (c524671fc8e0b2d4..., as in run r29).
+
+The commits between 5b484be and a5bc88f change checks and hand-off, not the layout: the
+timing views are written with the router's joint-input timing off (``tools/view_options.tcl``),
+the final netlist is proved against the patched synthesis in the equivalence checker as well
+(``make eco2-equiv-final`` and its bad candidate), and the power split counts the used spares
+as function cells. The ECO 2 run above ran these as part of ``eco2-checks``.
+
+Figures of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5 (r29, r30)
+     - release 1.4 (r26, r27)
+   * - setup at SS / hold, worst (sign-off)
+     - +85.5 / +5.8 ps
+     - +85.5 / +5.7 ps
+   * - ``ctrl_*`` inputs, setup at SS
+     - +819.7 ps
+     - +900.4 ps
+   * - power on the workload at TT, logic part
+     - 56.42 mW, 12.40 mW (used spares in it, unused 0.00 mW)
+     - 56.42 mW, 12.40 mW (spares 0.00 mW)
+   * - clock insertion at SS, ``core_clk`` / ``ctrl_clk``
+     - 277.3 / 281.8 ps, 4.5 ps apart
+     - 277.3 / 281.7 ps, 4.4 ps apart
+   * - static IR drop, VDD / VSS
+     - 0.55% / 0.57%
+     - 0.55% / 0.57%
+   * - cells added, removed, moved, resized; nets rerouted
+     - 0, 0, 0, 0; 21
+     - (base)
+   * - spares used / unused
+     - 8 / 832
+     - 0 / 840
+   * - scan chain 7
+     - 267 flops (``spare_8_dff0`` stitched in)
+     - 266 flops
+   * - spare distance, worst (reported, not held)
+     - 43.98 um, 1,790 cells beyond 25 um
+     - 23.87 um
+   * - abstract pins
+     - equal to release 1.4's (297 in name, order, layer and shape)
+     - equal to release 1.1's
+   * - timing views against flat timing, SS, TT and FF
+     - -1.1 to +1.0 ps
+     - -1.2 to +6.6 ps
+
+Hand-off
+~~~~~~~~
+
+``make eco2-handoff`` writes ECO 2's views into ``build/eco2/handoff/`` from its sign-off run
+(GDS, DEF, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, pin order,
+the seven-metal script and the IR report), and ``make eco2-views`` compares the timing views
+with flat timing. In the release clone (run r30, 594 s with ``make eco2-lef-pins``) the SDC
+read back within -0.29 to +0.07 ps of sign-off in both modes at SS, TT and FF, the abstract has
+295 signal pins on M5 and 2 supply pins on M7, equal to release 1.4's in name, order,
+direction, use, layer and shape, and the timing views lie within -1.1 to +1.0 ps of flat timing
+at every corner. The views time each input of a gate on its own, as sign-off does (Uzhhorod-BSC
+integration notes, section "Release 1.5 (ECO 2 on release 1.4)"). The chain file of release 1.5
+has 267 flops in chain 7.
+
+Known limits of 1.5
+~~~~~~~~~~~~~~~~~~~
+
+- The equivalence checker gives no answer on the final netlist against the patched RTL
+  directly (run r29). The proof is made in two steps, both in the checker: the patched RTL
+  against its synthesis, and the final netlist against that synthesis with ``spare_8_dff0``
+  under ``last_write``'s name (``make eco2-equiv``, ``make eco2-equiv-final``, run r30). A
+  candidate whose spare flop reads its own output is found different.
+- The used spares leave nearby cells up to 43.98 um of wire from an unused spare of some kind
+  (1,790 cells beyond 25 um around groups 7, 8 and 52), which limits the next fix there.
+- Sign-off's DRC draws windows at random: the default draw and seeds 1 to 14 cover all 18
+  windows that hold a changed shape, all clean (run r29). The other windows are checked only as
+  far as those draws reached.
+- The router's own timer counts the inputs of a gate that carry one net as switching together,
+  and sign-off's timer does not. The views are written without that correction. The layout's
+  repairs and the own leaf table and tap screen were made with it, so their figures can be a
+  few ps more pessimistic for hold than sign-off's at such gates.
+- The release run of ``make signoff`` failed at ``bsc_eco2`` for the missing prerequisite, and
+  ECO 2's sign-off passed in the same clone at the fixed commit, not in a second fresh clone.
 
 Release 1.4
 -----------
@@ -898,6 +1011,13 @@ Known limits
 
 Rebuilding
 ~~~~~~~~~~
+
+Release 1.5, from a clone of commit a5bc88f or later with ``build/`` a link to an empty folder::
+
+    make signoff SIGNOFF_FLAGS=--release   # releases 1.0, 1.1, the speed grade, 1.4 and ECO 2, own scripts
+    make eco2-handoff eco2-views           # ECO 2's views, checked
+    make eco2-lef-pins                     # its abstract's pins against release 1.4's
+    make eco2-integration-figures          # its integration figures
 
 Release 1.4, from a clone of commit 2c2dff6 with ``build/`` a link to an empty folder::
 

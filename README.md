@@ -25,8 +25,9 @@ every pin is on the north edge. Its 56 groups of spare cells are highlighted in
 ## Targets
 
 Targets of the tape-out product, release 1.5 (`signoff/bsc_eco2.toml`, which includes the
-low-power limits), measured on the ECO 2 layout in run r29. The last column gives release 1.4's
-figures (run r26) where they differ. The release run of 1.5 from a fresh clone is still to be made.
+low-power limits), measured on the ECO 2 layout in run r29; release run r30 rebuilt the same
+final DEF and signed it off again. The last column gives release 1.4's figures (run r26) where
+they differ.
 
 | target | specification | measured | source | release 1.4 |
 |---|---|---|---|---|
@@ -44,7 +45,7 @@ figures (run r26) where they differ. The release run of 1.5 from a fresh clone i
 | layers and grid | nothing above M7; M7 at most 25%, M6 at most 15% of tracks | M1 to M7 only, grid as release 1.0's | r29, `make eco2-checks` | |
 | static IR drop | at most 3% per rail, 1.5 mW per SRAM | 0.55% VDD, 0.57% VSS (estimate) | r29, ir | |
 | total power | `power_mw` at most 65.0 mW on the workload at TT | 56.42 mW (estimate, SRAM model) | r29, power, goals | |
-| logic power | all but the 22 macros at most 15.0 mW | 12.40 mW, the 8 used spares still on the spare row (0.00 mW) | r29, `make eco2-power-split` | |
+| logic power | all but the 22 macros at most 15.0 mW | 12.40 mW with the 8 used spares counted as function cells, the 832 unused 0.00 mW | r30, `make eco2-power-split` | |
 | clock insertion | the two clocks' flops within 15 ps at SS after routing | `core_clk` 277.3 ps, `ctrl_clk` 281.8 ps, 4.5 ps apart | r29, `make eco2-clock-insertion` | `ctrl_clk` 281.7 ps, 4.4 ps apart |
 | measurement time | `measurement_cycles x engines <= 64,000` | 26,934 x 2 = 53,868 | r29, bench | |
 | size | about 48,000 instances | 41,086 cells and 22 macros at synthesis of the patched copy, 52,014 routed, spares apart | r29, size | 41,154 at synthesis |
@@ -53,19 +54,21 @@ figures (run r26) where they differ. The release run of 1.5 from a fresh clone i
 | DRC, LVS, routing | no marker | 0 router violations, lvs passes, drc clean on 15 draws, which cover all 18 windows that hold a changed shape | r29 | |
 | function | release 1.4's, with the control port's alternation and `ID` version 3 | bench 12 of 12 runs (with the six ECO 2 cases) on RTL and netlists; final netlist equal to the patched RTL's synthesis | r29, bench, gatesim, equiv, rtl | write first at every meeting, `ID` version 2 |
 
-The figures come from run r29 on the ECO 2 layout and from run r26 for release 1.4. Release 1.4's
-release run r27, a fresh clone of commit 2c2dff6, gave the same low-power DEF. The targets of the other implementations and
+The figures come from run r29 on the ECO 2 layout and from run r26 for release 1.4. Release run
+r30, a fresh clone of commit 5b484be, gave the same five final DEFs; ECO 2's sign-off there
+passed at commit a5bc88f, which builds its patched copy first (Uzhhorod-BSC releases, section
+"Release 1.5"). The targets of the other implementations and
 release 1.3's are in [Uzhhorod-BSC releases](doc/release.rst).
 
 ## Implementations
 
 | implementation | configuration | release | last release run | layout picture |
 |---|---|---|---|---|
-| release 1.0 | `signoff/bsc.toml` | 1.0 (run r11) | r27, SIGNOFF PASS, final DEF unchanged | `doc/bsc_layout.png` |
-| release 1.1, ECO 1 on 1.0 | `signoff/bsc_eco1.toml` | 1.1 (runs r17, r18) | r27, SIGNOFF PASS, final DEF unchanged | `doc/bsc_eco1_layout.png` |
-| speed grade 983.04 MHz | `signoff/bsc_983.toml` | 1.2 (run r21) | r27, SIGNOFF PASS, final DEF unchanged | `doc/bsc_983_layout.png` |
-| low-power, tape-out base | `signoff/bsc_lp.toml` | 1.3 (runs r24, r25); 1.4 with spare cells (run r27) | r27, SIGNOFF PASS; views checked | `doc/bsc_lp_layout.png`, `doc/bsc_lp_spares.png` |
-| release 1.5, ECO 2 on 1.4 (metal only) | `signoff/bsc_eco2.toml` | 1.5, release run to come | r29, SIGNOFF PASS in the working tree | `doc/bsc_eco2_layout.png`, `doc/bsc_eco2_change.png` |
+| release 1.0 | `signoff/bsc.toml` | 1.0 (run r11) | r30, SIGNOFF PASS, final DEF unchanged | `doc/bsc_layout.png` |
+| release 1.1, ECO 1 on 1.0 | `signoff/bsc_eco1.toml` | 1.1 (runs r17, r18) | r30, SIGNOFF PASS, final DEF unchanged | `doc/bsc_eco1_layout.png` |
+| speed grade 983.04 MHz | `signoff/bsc_983.toml` | 1.2 (run r21) | r30, SIGNOFF PASS, final DEF unchanged | `doc/bsc_983_layout.png` |
+| low-power, tape-out base | `signoff/bsc_lp.toml` | 1.3 (runs r24, r25); 1.4 with spare cells (run r27) | r30, SIGNOFF PASS, final DEF unchanged; views checked in r27 | `doc/bsc_lp_layout.png`, `doc/bsc_lp_spares.png` |
+| release 1.5, ECO 2 on 1.4 (metal only) | `signoff/bsc_eco2.toml` | 1.5 (runs r29, r30) | r30, SIGNOFF PASS after the prerequisite fix; views checked | `doc/bsc_eco2_layout.png`, `doc/bsc_eco2_change.png` |
 
 ## Open items
 
@@ -80,8 +83,8 @@ The full text of each item is in [Uzhhorod-BSC releases, section "Open items"](d
 - Global route ends with 7 gcell edges one track over the derated capacity (run r26).
 - The low-power top is compared with release 1.1's in lockstep, not proved.
 - Clock insertion is about 40 ps longer than release 1.1's, which the top level must balance.
-- Release 1.5 has not yet had its release run from a fresh clone.
-- The equivalence checker gives no answer on ECO 2's final netlist against the patched RTL, so that proof is made in two steps (RTL to its synthesis, then the final netlist to the synthesis).
+- Release run r30 signed off ECO 2 in its clone after a prerequisite fix, not in a second fresh clone.
+- The equivalence checker gives no answer on ECO 2's final netlist against the patched RTL directly; the proof is made in two checker runs (RTL to its synthesis, then the final netlist to that synthesis).
 - With ECO 2's spares used, 1,790 function cells lie over 25 um from an unused spare of some kind (worst 43.98 um).
 - `ctrl_irq` under a core reset alone is checked only where a run has an interrupt enabled.
 - The ECO stage pairs registers by name and stops on a change that renames or moves one.
