@@ -141,6 +141,13 @@ two checker runs, with ``scan_en`` at 0. ``make eco2-equiv-final-bad`` feeds the
 own output and ends NOT-EQUIVALENT (exit 1), as it must. The direct run against the RTL still
 gives no answer (run r29).
 
+CI
+--
+
+``.ci/run`` in a fresh clone of commit 4c7577c, with an empty ``HOME`` and no other environment
+than the tool paths, passed in 1,039 s (17 min 19 s; run r29: 22 min 27 s), with the machine
+otherwise idle.
+
 Not run
 -------
 
