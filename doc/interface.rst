@@ -140,7 +140,10 @@ configuration of the descriptor's TRP.
   their cleared value of zero.
 - After ``s_last``, ``s_ready`` stays low until the transform and the detection of this
   repetition are done and the next descriptor's clear has finished. This is at most
-  ``measurement_cycles`` plus 256 cycles after the last beat.
+  ``measurement_cycles`` plus 256 cycles after the last beat, whatever ``beam_ready`` does,
+  unless the two repetitions before this one both still wait for their beam commands when its
+  detection is done. The next clear then starts at most 8 cycles after the older of the two
+  has finished its tracker update, which needs its command to have been accepted.
 
 The next repetition's first PRS symbol must come at least ``SPACING`` cycles after the last
 beat of the previous one. A descriptor that breaks this is still measured, and its report
@@ -179,13 +182,15 @@ Otherwise the beam is chosen from the tracker as it stands in that cycle (plan, 
 "Sweep scheduler") and command 0 is sent.
 
 ``beam_valid`` stays high, with the same data, until ``beam_ready``. A command that is
-accepted in a cycle in which ``TIME`` is past its deadline (``TIME > start - SWITCH_TIME``)
-is late: the panel may have switched during the reception, so the repetition is measured
+accepted in a cycle in which ``TIME`` is past its deadline (``TIME > start - SWITCH_TIME``,
+as a signed 32-bit difference ``TIME - (start - SWITCH_TIME)``, as for the spacing check, and
+so for the hold rule above) is late: the panel may have switched during the reception, so the repetition is measured
 and reported with the late flag and the tracker is not updated. A hold command is sent after
 its deadline, so it is always late as well. For a late repetition the tracker word is still
 read, so that report word 3 can carry its stored power, but nothing is written and no
-rescan follows. Its measurement counts as finished for the next command's send rule once
-its detection is done. The beam of every accepted command, 0 or 1, becomes
+rescan follows. Its tracker read counts as its update in the next command's send rule, and
+starts once its detection is done, its command has been accepted and the update of every
+earlier repetition has started. The beam of every accepted command, 0 or 1, becomes
 the panel's current beam, which is 0 after a core reset.
 
 Report link
@@ -211,7 +216,7 @@ commands or measurement.
    * - 33:28
      - measured beam (the beam of the accepted command)
    * - 34
-     - detected: the first path crossed the threshold
+     - detected: the peak power is above the threshold
    * - 35
      - hold: the command was a hold command
    * - 36
@@ -223,9 +228,9 @@ commands or measurement.
    * - 39
      - rescan: the update started a rescan of the TRP
    * - 45:40
-     - best beam of the TRP after the update
+     - best beam of the TRP after the update and its rescan, if any
    * - 46
-     - best beam valid
+     - best beam valid, after the update and its rescan, if any
    * - 63:47
      - 0
 
@@ -237,10 +242,10 @@ commands or measurement.
      - field
    * - 1
      - 31:0
-     - first-path power
+     - first-path power (the power of the first-path bin)
    * - 1
      - 43:32
-     - first-path delay bin
+     - first-path delay bin: the top of the earliest lobe that qualifies as a path, the peak when not detected
    * - 1
      - 55:44
      - peak delay bin
@@ -258,7 +263,7 @@ commands or measurement.
      - filtered power of the measured beam after the update (unchanged when late)
    * - 3
      - 63:32
-     - filtered power of the best beam after the update
+     - filtered power of the best beam after the update and its rescan, if any
 
 A report cut short by a core reset has no ``rpt_last``. The receiver recognises the next
 report by its header, whose beat count is 4 and whose bits 63:47 are 0.
@@ -277,18 +282,21 @@ An access leads to SLVERR, with no effect, when
 - a write has ``wstrb`` other than 4'hF,
 - a configuration write holds an illegal value (section "Registers"),
 - a window rule below rejects it,
-- the core is reset while the access is in flight.
+- it is a read of ``DESC_START``,
+- the core is reset while the access is in flight, except a twiddle window write that the
+  memory has already taken, which is answered OKAY.
 
-A write and a read meet when both are waiting in a cycle in which the slave is idle and
-ready to take an access. A write is waiting only once both ``ctrl_awvalid`` and
-``ctrl_wvalid`` are high. From release 1.5 the slave takes the two kinds in turn, and the
+A write and a read meet when both wait in the first ``ctrl_clk`` cycle after the previous
+response is taken, when both wait while the readys are held low after a reset, or when both
+start waiting in the same cycle. For other arrivals, which one is taken first is free. A write
+is waiting only once both ``ctrl_awvalid`` and ``ctrl_wvalid`` are high. From release 1.5 the slave takes the two kinds in turn, and the
 access taken first at a meeting depends on the last access it took, alone or at a meeting:
 
 .. list-table::
    :header-rows: 1
 
    * - last access taken
-     - release 1.5
+     - releases 1.5 and 1.6
      - releases 1.0 to 1.4
    * - a write
      - the read
@@ -303,9 +311,11 @@ access taken first at a meeting depends on the last access it took, alone or at 
      - as for that access without the reset
      - the write
 
-In release 1.5 a read that waits beside a run of back-to-back writes is therefore taken after
+From release 1.5 a read that waits beside a run of back-to-back writes is therefore taken after
 at most one more write, and a write and a read that are offered again after each response
-alternate. A core reset does not change the order.
+alternate. A core reset does not change the order. An access counts as taken only in a
+cycle in which its ready is high at the port, so a ready withdrawn by a core reset takes
+nothing and leaves the record as it was.
 
 Register map
 ~~~~~~~~~~~~
@@ -322,13 +332,13 @@ Register map
      - ``ID``
      - RO
      - 0xB5C0_03nn
-     - [31:16] 0xB5C0, [15:8] version (3 from release 1.5, 2 in releases 1.1 to 1.4, 1 in release
-       1.0), [7:0] ``BUTTERFLY_ENGINES``, so release 1.5 reads 0xB5C0_0302 with two engines
+     - [31:16] 0xB5C0, [15:8] version (3 in releases 1.5 and 1.6, 2 in releases 1.1 to 1.4, 1 in release
+       1.0), [7:0] ``BUTTERFLY_ENGINES``, so release 1.6 reads 0xB5C0_0302 with two engines
    * - 0x0004
      - ``STATUS``
      - RO
      - 0
-     - [0] ready (tracker clear done), [3:1] descriptors queued, [4] intake active, [5] measuring, [8:6] reports in the FIFO
+     - [0] ready (tracker clear done), [3:1] descriptors queued, [4] intake active (the descriptor's clear has ended and its last beat has not yet been taken), [5] measuring (from the start of a clear until the tracker update and rescan of that repetition have ended, including a wait for its command), [8:6] reports in the FIFO
    * - 0x0008
      - ``IRQ_STATUS``
      - W1C
@@ -343,12 +353,12 @@ Register map
      - ``DROP_COUNT``
      - RO, clear on write
      - 0
-     - [15:0] reports dropped, saturating at 0xFFFF; a write of any value clears it
+     - [15:0] reports dropped, saturating at 0xFFFF; a write of any value clears it, and a drop in the cycle of the write is counted after the clear
    * - 0x0014
      - ``TIME``
      - RO
      - 0
-     - core cycles since the core reset ended, wrapping
+     - core cycles since the core reset ended, wrapping; 0 in the second ``core_clk`` cycle in which the core flag is high
    * - 0x0018
      - ``DETECT``
      - RW
@@ -373,12 +383,12 @@ Register map
      - ``SPACING``
      - RW
      - 64000 / ``BUTTERFLY_ENGINES``
-     - minimum spacing of repetitions in core cycles
+     - minimum spacing of repetitions in core cycles, unsigned (a value of 2^31 or more flags every repetition)
    * - 0x002C
      - ``DESC_LO``
      - RW
      - 0
-     - [3:0] TRP, [10:4] slot (0 to 79), [14:11] first symbol (0 to 13)
+     - [3:0] TRP, [10:4] slot (0 to 79), [14:11] first symbol (0 to 13); not checked, so values outside these ranges are accepted and used as written
    * - 0x0030
      - ``DESC_START``
      - WO
@@ -408,7 +418,7 @@ Register map
      - ``BEST`` [t]
      - RO
      - 0
-     - [5:0] best beam, [31] valid
+     - [5:0] best beam, [31] valid; changes once per update, when the update and its rescan, if any, have ended
    * - 0x1000
      - twiddle window
      - RW, 64-bit
@@ -429,6 +439,12 @@ Register map
 (the symbol count must be a multiple of the comb size: comb 2 with 2, 4, 6 or 12 symbols,
 comb 4 with 4 or 12, comb 6 with 6 or 12, comb 12 with 12), a comb offset not below the comb
 size, and ``prb`` outside 24 to 272 or not a multiple of 4. ``DETECT`` rejects ``nw`` outside 4 to 10.
+Bits outside a register's fields read as 0 and are ignored on write.
+
+A descriptor takes ``TRP_CFG0``, the ``ws`` field of ``TRP_CFG1`` and ``DETECT`` when its clear
+starts, ``SPACING`` at its last beat, the neighbour step when its command goes out, and one
+``SWITCH_TIME`` for its deadline, read between its push and its command (which cycle is free).
+``TRACK`` and ``HYST`` are read in each cycle of an update and its rescan.
 
 Release 1.0 answers any access to 0x0038 with SLVERR and has bits 4:0 of ``IRQ_STATUS`` and
 ``IRQ_ENABLE`` only, with bit 5 read as 0 and ignored on write.
@@ -472,12 +488,14 @@ Each window word is two 32-bit halves, the low half at offset 0 and the high hal
 - Write: a low-half write is staged in the slave, and answered OKAY. A high-half write to
   the same word commits both halves to the memory in one write, and clears the stage. A
   high-half write whose word has no staged low half gets SLVERR and writes nothing. A new
-  low-half write replaces the stage. Only ``ctrl_rst_n`` clears the stage, so a core reset
+  low-half write replaces the stage. Of the two resets, only ``ctrl_rst_n`` clears the stage, so a core reset
   between the halves does not turn the high half into a write of a zero low half.
 - Read: a low-half read reads the whole word, returns the low half and keeps the high half
   with the word's address. A high-half read of that word returns the kept half, so a word
   is never returned torn by a tracker update or a core reset. A high-half read of any other
   word gets SLVERR.
+- Other accesses, refused ones included, leave the stage and the kept half as they are, and
+  the kept half can be read again.
 
 Window rules:
 
@@ -492,7 +510,8 @@ Window rules:
      - SLVERR, nothing written
    * - tracker
      - an access while an update, a rescan or the clear after reset is in flight
-     - waits until it has finished, then completes
+     - waits until it has finished, then completes. An update is in flight once its detection
+       is done and its command has been accepted, until it has finished.
    * - tracker
      - a write to the word that an update will read next
      - order is free; the update reads the word before or after the write, and the written
@@ -526,9 +545,10 @@ synchronizers, the registered reset tree and the handshake between the domains.
 - drops ``s_ready``, ``rpt_valid`` and ``beam_valid`` in the first cycle in which the flag is
   low; a report in progress is cut short;
 - then clears the tracker memory in 256 cycles; ``STATUS.ready`` rises at the end;
-- keeps ``ctrl_awready``, ``ctrl_wready`` and ``ctrl_arready`` low until the clear has
-  finished;
-- completes a control access that the slave had accepted with SLVERR;
+- keeps ``ctrl_awready``, ``ctrl_wready`` and ``ctrl_arready`` low from the first
+  ``core_clk`` cycle in which the flag is low until the clear has finished;
+- completes a control access that the slave had accepted with SLVERR, except a twiddle
+  window write that the memory has already taken, which is answered OKAY;
 - does not clear the twiddle memory, the slave's staged low half or its record of the last
   access taken (section "Control port").
 
@@ -566,11 +586,11 @@ pin at its new level (edge 1), so the flag changes at edge 2. The value after ea
      - ``IRQ_STATUS & IRQ_ENABLE`` again, within the 3-cycle rule
 
 So with an interrupt enabled and pending, an interrupt controller sees ``ctrl_irq`` high for
-three more ``ctrl_clk`` cycles after the pin falls (the first two of them with the flag already
+three more ``ctrl_clk`` cycles after the pin falls (the last two of them with the flag already
 low), never unknown, and high again from edge 4 after the release, because the core keeps
 ``IRQ_STATUS`` and ``IRQ_ENABLE``. With ``core_rst_n`` as well, the core clears both registers
 and its interrupt flop in the third ``core_clk`` cycle in which the core flag is low, so
-``ctrl_irq`` can fall before edge 4 (edge 3 when both pins fall together in the bench) and stays
+``ctrl_irq`` is low from edge 3 when both pins fall in the same ``core_clk`` cycle, and stays
 low after the release until an interrupt is enabled and pending again.
 
 Scan

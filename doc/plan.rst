@@ -42,7 +42,7 @@ Data flow
      - 2
    * - first-path detector
      - ``bsc_detect``
-     - power, noise floor, peak, threshold crossing
+     - power, noise floor, peak, first lobe above the threshold and the peak floor
      -
    * - beam-pair tracker
      - ``bsc_tracker``
@@ -73,7 +73,7 @@ Ingest
 ------
 
 The descriptor's TRP selects its configuration: sequence ID ``nid``, comb size ``K``
-(2, 4, 6 or 12), comb offset ``koff``, symbol count ``L`` (2, 4, 6 or 12, at least ``K``),
+(2, 4, 6 or 12), comb offset ``koff``, symbol count ``L`` (2, 4, 6 or 12, a multiple of ``K``),
 ``prb`` (24 to 272, a multiple of 4) and the slot ``ns`` and first symbol ``l0`` of the
 descriptor. A symbol has ``N = 12 prb`` tones, at most 3,264. Accepted beat ``j`` after the
 first beat is tone ``k = j mod N`` of symbol ``l = j div N``.
@@ -187,9 +187,27 @@ window, the last ``2^nw`` bins (``4096 - 2^nw`` to 4,095). The noise floor is
 ``noise = sum >> nw`` and the threshold ``thr = (noise x tf) >> 4``.
 
 Pass 2 reads ``ws + 1`` bins, from ``(peak - ws) mod 4096`` up to the peak, two per cycle
-in address order with wrap. The first path is the first of these bins with ``P(n) > thr``.
-If the peak itself is not above the threshold, the repetition is not detected and the first
-path is the peak. The measurement ``M`` is the first-path power when detected and 0 when not.
+in address order with wrap. A bin qualifies when ``P(n) > thr`` and ``P(n) > Ppeak >> 3``,
+where ``Ppeak`` is the peak power. The second bound lies 9 dB below the peak. It is needed
+because the estimate covers only ``12 x prb`` of the 4,096 tones, so every path has slowly
+falling sidelobes (the first is 13.3 dB down), and those of a strong path would cross any
+threshold taken from the noise up to ``ws`` bins early. The first path starts at the first
+qualifying bin and climbs its lobe: while the next bin of the window has a higher power, the
+first path moves to it, at the latest to the peak. The first-path power is ``P`` of the bin
+where the climb stops. If the peak itself is not above the threshold, the repetition is not
+detected and the first path is the peak. The measurement ``M`` is the first-path power when
+detected and 0 when not.
+
+Both bins of a pair are judged in the cycle in which they arrive. Each is compared only with
+registers: the threshold, ``Ppeak >> 3`` and the first-path power, which while climbing is
+the bin just before the pair. Pass 2 therefore still takes one cycle per pair.
+
+The rule has known limits:
+
+- A first path more than 9 dB below the peak is not reported, and a later path is taken.
+- Sidelobes of several strong paths can add up above the floor and still be taken.
+- Noise can stop the climb a bin before the top of the lobe, and two paths closer than a
+  main lobe (``4096 / (12 x prb)`` bins) are climbed as one, up to the stronger.
 
 Beam-pair tracker
 -----------------
@@ -237,7 +255,10 @@ Sequencer
 One repetition is measured at a time, since the estimate memory holds one. The states are
 idle, clear (256 cycles), intake, drain of the ingest, transform, detection pass 1 and pass
 2. The memory is then free for the next descriptor's clear, while the tracker update and
-the report of this one run on. The spacing flag compares the descriptor's start time with
+the report of this one run on. A repetition whose command has not been accepted when its
+detection is done moves, with a copy of the detector results, to one of two waiting records
+in the scheduler. Its update and report start from there once the command is accepted, in
+sequence order, so a held beam command does not hold the next clear. The spacing flag compares the descriptor's start time with
 the ``TIME`` of the previous repetition's last beat.
 
 Cycle budget at 2 engines, from the cycle in which the last beat is offered to the first
