@@ -424,33 +424,34 @@ drc-windows:
 # CONTINUOUS INTEGRATION
 # The platform and the patched copies are made first. Then two streams run side by side, each on
 # build folders and sign-off outputs of its own, and neither remakes what the other reads. The
-# first runs the function groups of sign-off, the flow through placement and the placed design's
-# checks, then the ECO's design and bench on its changed copy and the speed grade's design and
-# bench. The second runs the low-power implementation's function groups with its mutants, its
-# flow through placement with the same checks, its equivalence and its unit proofs, then ECO 2's
-# design and bench on its patched copy and its cases on both RTLs. Release
-# 1.0's mutants and the released speed grade's mutants, flow and unit proofs are left to make
-# signoff, since their RTL and benches no longer change. The layout keeps THREADS in both
-# streams, so that placement repeats as in make signoff; the first stream's sign-off runs take
-# one job less. The first stream prints as it runs and the second's log follows.
+# first runs release 1.0's function groups, its flow through placement and the placed design's
+# checks, then the design and bench of ECO 1's changed copy, the speed grade and the low-power
+# implementation. The second runs the delivered design, release 1.6: its function groups with
+# coverage and mutants, its flow through placement with the same checks and the spare checks,
+# its equivalence, the cases of its mends on both RTLs, and ECO 2's cases on release 1.4's RTL.
+# Release 1.0's mutants and the mutants, flow and unit proofs of the speed grade and the
+# low-power implementation are left to make signoff, since their RTL and benches no longer
+# change. The layout keeps THREADS in both streams, so that placement repeats as in make
+# signoff; the first stream's sign-off runs take one job less. The first stream prints as it
+# runs and the second's log follows.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage
 CI_G983_CHECKS    ?= lock,design,bench
-CI_LP_CHECKS      ?= lock,design,bench,mutants
-CI_ECO2_CHECKS    ?= lock,design,bench
+CI_LP_CHECKS      ?= lock,design,bench
+CI_R16_CHECKS     ?= lock,design,bench,coverage,mutants
 CI_BASE_JOBS      ?= $(shell expr $(THREADS) - 1)
 
-.PHONY: ci-base ci-lp
+.PHONY: ci-base ci-r16
 
 ci:
 	$(PYTHON) model/check_model.py
-	$(MAKE) --no-print-directory platform eco-src g983-src lp-src eco2-src
+	$(MAKE) --no-print-directory platform eco-src g983-src lp-src eco2-src r16-src
 	@mkdir -p $(BUILD)
-	@$(MAKE) --no-print-directory ci-lp > $(BUILD)/ci-lp.log 2>&1 & lp=$$!; \
+	@$(MAKE) --no-print-directory ci-r16 > $(BUILD)/ci-r16.log 2>&1 & r16=$$!; \
 	  $(MAKE) --no-print-directory ci-base; base=$$?; \
-	  wait $$lp; low_power=$$?; \
-	  echo "ci: the low-power stream's output follows"; cat $(BUILD)/ci-lp.log; \
-	  echo "ci: first stream exit $$base, low-power stream exit $$low_power"; \
-	  [ $$base -eq 0 ] && [ $$low_power -eq 0 ]
+	  wait $$r16; delivered=$$?; \
+	  echo "ci: release 1.6's stream output follows"; cat $(BUILD)/ci-r16.log; \
+	  echo "ci: first stream exit $$base, release 1.6 stream exit $$delivered"; \
+	  [ $$base -eq 0 ] && [ $$delivered -eq 0 ]
 
 ci-base:
 	signoff run signoff/bsc.toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff_ci -j $(CI_BASE_JOBS)
@@ -463,27 +464,25 @@ ci-base:
 	signoff run signoff/bsc.toml --early $(PLACE_DIR)/bsc.def -j $(CI_BASE_JOBS)
 	signoff run signoff/bsc_eco1.toml --only design,bench --out $(BUILD)/signoff_ci_eco1 -j $(CI_BASE_JOBS)
 	signoff run signoff/bsc_983.toml --only $(CI_G983_CHECKS) --out $(BUILD)/signoff_ci_983 -j $(CI_BASE_JOBS)
+	signoff run signoff/bsc_lp.toml --only $(CI_LP_CHECKS) --out $(BUILD)/signoff_ci_lp -j $(CI_BASE_JOBS)
 
-# Calls the low-power flow without the lp- targets, whose prerequisites would remake the stamps
-# of the first stream's platform and patched copy.
-ci-lp:
-	signoff run signoff/bsc_lp.toml --only $(CI_LP_CHECKS) --out $(BUILD)/signoff_ci_lp -j $(THREADS)
-	+$(LP_MAKE) place check-placed check-placed-tie-bad
-	$(PYTHON) flow/check_floorplan.py --def $(LP_PLACE)/bsc.def --chains $(LP_PLACE)/scan_chains.txt
-	sh tests/floorplan_bad/spare_flop.sh $(PYTHON) $(LP_PLACE)/bsc.def $(LP_PLACE)/scan_chains.txt $(LP_DIR)/spare_flop_bad
-	+$(LP_MAKE) spare-check-placed spare-check-bad
-	signoff run signoff/bsc_lp.toml --early $(LP_PLACE)/bsc.def --out $(BUILD)/signoff_ci_lp_early -j $(THREADS)
-	+$(LP_MAKE) equiv
-	$(LP_UNITS)
-	$(LP_UNITS_BAD)
-	+$(LP_MAKE) icg-views-bad
-	signoff run signoff/bsc_eco2.toml --only $(CI_ECO2_CHECKS) --out $(BUILD)/signoff_ci_eco2 -j $(THREADS)
-	$(MAKE) --no-print-directory eco2-bench eco2-bench-base
+# Calls release 1.6's flow without the r16- targets, whose prerequisites would remake the stamps
+# of the first stream's platform and patched copies.
+ci-r16:
+	signoff run signoff/bsc_r16.toml --only $(CI_R16_CHECKS) --out $(BUILD)/signoff_ci_r16 -j $(THREADS)
+	+$(R16_MAKE) place check-placed check-placed-tie-bad
+	$(PYTHON) flow/check_floorplan.py --def $(R16_PLACE)/bsc.def --chains $(R16_PLACE)/scan_chains.txt
+	sh tests/floorplan_bad/spare_flop.sh $(PYTHON) $(R16_PLACE)/bsc.def $(R16_PLACE)/scan_chains.txt $(R16_DIR)/spare_flop_bad
+	+$(R16_MAKE) spare-check-placed spare-check-bad
+	signoff run signoff/bsc_r16.toml --early $(R16_PLACE)/bsc.def --out $(BUILD)/signoff_ci_r16_early -j $(THREADS)
+	+$(R16_MAKE) equiv
+	+$(R16_MAKE) icg-views-bad
+	$(MAKE) --no-print-directory r16-bench r16-bench-base eco2-bench eco2-bench-base
 
 # SIGN-OFF
 # The whole flow to GDS, the sign-off command on it, then the project's own scripts on the
 # final netlist and layout; signoff-base does this for release 1.0, and signoff goes on with
-# the ECO, the speed grade, the low-power layout and ECO 2 on it.
+# the ECO, the speed grade, the low-power layout and release 1.6.
 SIGNOFF_OUT ?= $(BUILD)/signoff/bsc
 
 # SIGNOFF_FLAGS=--release holds every run to the release bars. SIGNOFF_JOBS sets the sign-off
@@ -497,7 +496,7 @@ signoff: signoff-base
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory g983-signoff
 	$(MAKE) --no-print-directory lp-signoff
-	$(MAKE) --no-print-directory eco2-signoff
+	$(MAKE) --no-print-directory r16-signoff
 
 signoff-base: final
 	signoff run signoff/bsc.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
@@ -1291,320 +1290,194 @@ eco2-bench-base: eco2-src
 	    || { echo "eco2-bench-base: no error line of $$test in $$log"; exit 1; }; \
 	done
 
-# ECO 2 SYNTHESIS
-# The patched RTL through the same synthesis, for sign-off's equivalence and the net list check.
-ECO2_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO2_DIR) RTL_FILES="$(ECO2_RTL_FILES)" \
-  IR_LIMITS=signoff/bsc_lp.limits.toml SIM_CELL_MODELS=$(ROOT)/lp/icg_model.v EQUIV_REF_GROUPS=SEQ
+# ECO 2 LAYOUT
+# ECO 2's synthesis, net list, route on release 1.4's database, checks, sign-off, hand-off and
+# DRC draws run at commit 2006718 (make eco2-signoff there). Release 1.6 carries its function on
+# a layout of its own, so the ECO layout is no longer built. Its scripts (flow/eco2*,
+# eco/eco2_nets.txt, eco/make_patch2.sh, tests/eco2_bad) and signoff/bsc_eco2.toml stay as they ran.
 
-.PHONY: eco2-synth eco2-netlist-check eco2-route eco2-final eco2
+# RELEASE 1.6
+# Release 1.5's function with the mended first-path detector, intake under a held beam command,
+# window writes cut by a core reset, the control readys in a core reset and the TRP_CFG0 pair
+# check, on a layout of its own with the low-power flow and its spare cells. The source is
+# ECO 2's patched copy with r16/r16.patch on top.
+R16_DIR       ?= $(BUILD)/r16
+R16_SRC        = $(R16_DIR)/src
+R16_PATCH     ?= r16/r16.patch
+R16_NAME       = $(notdir $(R16_DIR))
+R16_RTL_FILES  = $(addprefix $(ROOT)/,$(subst build/r16/,$(patsubst $(ROOT)/%,%,$(R16_DIR))/,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ROOT)/r16/r16.design.json'))['files']))")))
+R16_FINAL      = $(R16_DIR)/bsc/final
+R16_PLACE      = $(R16_DIR)/bsc/place
+R16_PLATFORM   = $(R16_DIR)/platform/asap7_m7
 
-eco2-synth: eco2-src
-	+$(ECO2_MAKE) synth
+.PHONY: r16-src
 
-# ECO 2 NET LIST
-# The base's final netlist with the net list's connections must equal the patched RTL's synthesis
-# register by register, the used spare flop standing for last_write and the other spare flops
-# unused. A net list without the ID tap must fail.
-ECO2_NETS       = eco/eco2_nets.txt
-ECO2_BASE       = $(LP_DIR)/bsc/orfs/results/asap7/bsc/base
-ECO2_SYNTH      = $(ECO2_DIR)/bsc/synth/bsc.v
-ECO2_LIBS       = $(subst $(PLATFORM_DIR),$(LP_DIR)/platform/asap7_m7,$(ECO_LIBS))
-ECO2_NET_CHECK  = $(ECO2_DIR)/net_check
-ECO2_PAIR       = spare_8_dff0=u_ctrl_axi.last_write$$_DFFE_PP_
-eco2_net_check  = $(PYTHON) flow/eco2_netlist.py --base $(LP_FINAL)/bsc.v --nets $(1) --out $(2)/bsc.v && \
-  $(PYTHON) flow/eco_diff.py --old $(2)/bsc.v --new $(ECO2_SYNTH) $(addprefix --lib ,$(ECO2_LIBS)) \
-    --pair '$(ECO2_PAIR)' --spares spare_ --expect-equal --work $(2)/work --tcl $(2)/unused.tcl --report $(2)/report.txt
+r16-src: $(R16_SRC)/.done
 
-eco2-netlist-check: eco2-synth
-	rm -rf $(ECO2_NET_CHECK)
-	mkdir -p $(ECO2_NET_CHECK)/bad
-	$(call eco2_net_check,$(ECO2_NETS),$(ECO2_NET_CHECK))
-	grep -v "spare_52_" $(ECO2_NETS) > $(ECO2_NET_CHECK)/bad/nets.txt
-	if $(call eco2_net_check,$(ECO2_NET_CHECK)/bad/nets.txt,$(ECO2_NET_CHECK)/bad) > $(ECO2_NET_CHECK)/bad/log 2>&1; then \
-	  echo "eco2-netlist-check: a net list without the ID tap passed"; exit 1; fi
-	grep -A1 "^changed:" $(ECO2_NET_CHECK)/bad/log
+$(STAMP_DIR)/$(R16_NAME)-src: $(ECO2_SRC)/.done $(R16_PATCH) FORCE
+	+$(call write_stamp,r16 $(R16_PATCH),,$(R16_SRC)/.done)
 
-# ECO 2 ROUTE
-# Three sessions on release 1.4's final database: the change with its net listing (stops on a
-# touched net with V5 to M7 shapes), the routing session in a scratch database where every other
-# net is fixed special wiring, and the transfer of the new wires. Only the changed nets may then
-# differ from the base DEF, and V5, M6, V6 and M7 not at all.
-ECO2_ROUTE := $(ECO2_DIR)/route
-ECO2_PLATFORM = $(LP_DIR)/platform/asap7_m7
+$(R16_SRC)/.done: $(STAMP_DIR)/$(R16_NAME)-src
+	rm -rf $(R16_SRC)
+	mkdir -p $(R16_SRC)
+	cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(ECO2_SRC)/model $(ECO2_SRC)/tests $(R16_SRC)/
+	patch -p1 -s -d $(R16_SRC) < $(R16_PATCH)
+	cd $(R16_SRC) && find . -type f ! -name .done | LC_ALL=C sort | xargs sha256sum > .done
 
-eco2-route: $(ECO2_ROUTE)/bsc.def
+# Any target of the flow on release 1.6: make r16-place, r16-final, r16-scan-flush and so on.
+R16_MAKE = $(MAKE) --no-print-directory BUILD=$(R16_DIR) RTL_FILES="$(R16_RTL_FILES)" \
+  IR_LIMITS=signoff/bsc_lp.limits.toml SIM_CELL_MODELS=$(ROOT)/lp/icg_model.v EQUIV_REF_GROUPS=SEQ SPARE_CELLS=1
 
-$(STAMP_DIR)/eco2-route: lp-final $(ECO2_NETS) $(LP_FINAL)/bsc.def flow/eco2.tcl flow/eco2_route.tcl flow/eco2_load.tcl \
-                         flow/eco2_wires.tcl flow/eco2_def_diff.py flow/compare_layers.py $(FLOW_SDC) FORCE
-	+$(call write_stamp,$(LAYOUT_SETTINGS),$(ECO2_BASE)/6_final.odb,$(ECO2_ROUTE)/bsc.def)
+r16-%: r16-src platform
+	+$(R16_MAKE) $*
 
-$(ECO2_ROUTE)/bsc.def: $(STAMP_DIR)/eco2-route
-	rm -rf $(ECO2_ROUTE)
-	mkdir -p $(ECO2_ROUTE)
-	BASE_ODB=$(ECO2_BASE)/6_final.odb NETS=$(ECO2_NETS) TOUCHED=$(ECO2_ROUTE)/touched.txt \
-	  OUT_ODB=$(ECO2_ROUTE)/patched.odb OUT_DEF=$(ECO2_ROUTE)/patched.def \
-	  $(layout_session) flow/eco2.tcl > $(ECO2_ROUTE)/eco2.log 2>&1 || (tail -20 $(ECO2_ROUTE)/eco2.log; exit 1)
-	grep "^eco2:" $(ECO2_ROUTE)/eco2.log
-	FLOW_DIR=$(ROOT)/flow PLATFORM_DIR=$(ECO2_PLATFORM) SDC=$(FLOW_SDC) DEF=$(ECO2_ROUTE)/patched.def \
-	  TOUCHED=$(ECO2_ROUTE)/touched.txt WIRES=$(ECO2_ROUTE)/wires.txt DRC_REPORT=$(ECO2_ROUTE)/drc.rpt \
-	  $(layout_session) flow/eco2_route.tcl > $(ECO2_ROUTE)/route.log 2>&1 || (tail -20 $(ECO2_ROUTE)/route.log; exit 1)
-	grep "^eco2_route:\|GRT-0019\|DRT-0199\|LAYER M" $(ECO2_ROUTE)/route.log | tail -12
-	test ! -s $(ECO2_ROUTE)/drc.rpt || { echo "eco2-route: the router left violations"; exit 1; }
-	FLOW_DIR=$(ROOT)/flow PATCHED_ODB=$(ECO2_ROUTE)/patched.odb WIRES=$(ECO2_ROUTE)/wires.txt \
-	  TOUCHED=$(ECO2_ROUTE)/touched.txt OUT_ODB=$(ECO2_ROUTE)/eco.odb OUT_DEF=$(ECO2_ROUTE)/eco.def \
-	  $(layout_session) flow/eco2_load.tcl > $(ECO2_ROUTE)/load.log 2>&1 || (tail -20 $(ECO2_ROUTE)/load.log; exit 1)
-	$(PYTHON) flow/eco2_def_diff.py --start $(LP_FINAL)/bsc.def --eco $(ECO2_ROUTE)/eco.def \
-	  --touched $(ECO2_ROUTE)/touched.txt --out $(ECO2_ROUTE)/def_diff.txt
-	$(PYTHON) flow/compare_layers.py --start $(LP_FINAL)/bsc.def --eco $(ECO2_ROUTE)/eco.def --layers V5 M6 V6 M7
-	cp $(ECO2_ROUTE)/eco.def $@
+# RELEASE 1.6 BENCH
+# The cases of the five mends, each in a run of its own. Every one must pass on release 1.6's RTL
+# and end in BENCH FAIL with an error line on release 1.5's RTL under the same bench and cases.
+R16_TESTS      ?= first_path held_beam twiddle_reset_cut ready_core_reset cfg0_pairs
+R16_BENCH_BASE  = $(R16_DIR)/bench_base
 
-# ECO 2 FINAL
-# The flow's final stage on the ECO database, its timing report and its picture.
-ECO2_FINAL := $(ECO2_DIR)/final
+.PHONY: r16-bench r16-bench-base
 
-eco2-final: $(ECO2_FINAL)/bsc.gds
-
-$(STAMP_DIR)/eco2-final: $(ECO2_ROUTE)/bsc.def flow/read_layout.tcl flow/report_layout.tcl flow/final_image.tcl \
-                         $(FLOW_SDC) FORCE
-	+$(call write_stamp,$(LAYOUT_SETTINGS),$(ECO2_ROUTE)/eco.odb $(LP_DIR)/bsc/orfs/results/asap7/bsc/base/5_route.sdc,$(ECO2_FINAL)/bsc.gds)
-
-$(ECO2_FINAL)/bsc.gds: $(STAMP_DIR)/eco2-final
-	rm -rf $(ECO2_DIR)/orfs $(ECO2_FINAL)
-	mkdir -p $(ECO2_ORFS_RESULTS) $(ECO2_FINAL)
-	cp $(ECO2_BASE)/1_2_yosys.v $(ECO2_BASE)/1_2_yosys.sdc $(ECO2_BASE)/5_route.sdc $(ECO2_ORFS_RESULTS)/
-	cp $(ECO2_ROUTE)/eco.odb $(ECO2_ORFS_RESULTS)/5_route.odb
-	$(eco2_orfs_command) finish
-	cp $(ECO2_ORFS_RESULTS)/6_final.def $(ECO2_FINAL)/bsc.def
-	cp $(ECO2_ORFS_RESULTS)/6_final.v $(ECO2_FINAL)/bsc.v
-	PLATFORM_DIR=$(ECO2_PLATFORM) DEF=$(ECO2_FINAL)/bsc.def SDC=$(FLOW_SDC) PARASITICS=extracted SPEF=$(ECO2_FINAL)/bsc.spef \
-	  openroad -threads $(THREADS) -exit flow/report_layout.tcl > $(ECO2_FINAL)/timing.rpt 2>&1 \
-	  || (tail -20 $(ECO2_FINAL)/timing.rpt; exit 1)
-	PLATFORM_DIR=$(ECO2_PLATFORM) DEF=$(ECO2_FINAL)/bsc.def IMAGE=$(ECO2_FINAL)/bsc.png QT_QPA_PLATFORM=offscreen \
-	  openroad -gui flow/final_image.tcl > $(ECO2_FINAL)/image.log 2>&1
-	cp $(ECO2_ORFS_RESULTS)/6_final.gds $@
-
-eco2: $(ECO2_FINAL)/bsc.gds
-
-# ECO 2 CHECKS
-# The project's own checks on the ECO layout, once make eco2 has written it. The chain file is
-# release 1.4's with each stitched spare flop put in after the flop that feeds its SI. The
-# floorplan and scan check then holds every chain to its base length plus its stitched spares,
-# the spare check compares the used spares with the net list and checks the unused ones as in
-# release 1.4, and V5 to M7 must be release 1.4's shape for shape. Each check has bad inputs.
-ECO2_LAYOUT_DEF ?= $(ECO2_FINAL)/bsc.def
-ECO2_LAYOUT_ODB ?= $(ECO2_ORFS_RESULTS)/6_final.odb
-ECO2_CHAINS     ?= $(ECO2_DIR)/scan_chains.txt
-ECO2_SPARES      = $(ECO2_DIR)/spares
-ECO2_CHECKS_BAD  = $(ECO2_DIR)/checks_bad
-ECO2_KEPT_LAYERS = V5 M6 V6 M7
-LP_FENCES        = $(LP_DIR)/bsc/floorplan/macros.tcl
-
-.PHONY: eco2-chains eco2-check-floorplan eco2-spare-check eco2-check-placed eco2-layers eco2-checks-bad
-
-eco2-chains:
-	$(PYTHON) flow/eco2_chains.py --chains $(LP_PLACE)/scan_chains.txt --nets $(ECO2_NETS) --def $(ECO2_LAYOUT_DEF) \
-	  --out $(ECO2_CHAINS)
-
-eco2-check-floorplan: eco2-chains
-	$(PYTHON) flow/check_floorplan.py --def $(ECO2_LAYOUT_DEF) --chains $(ECO2_CHAINS) \
-	  --base-chains $(LP_PLACE)/scan_chains.txt --eco-nets $(ECO2_NETS)
-
-eco2-spare-check:
-	mkdir -p $(ECO2_SPARES)
-	DB=$(ECO2_LAYOUT_ODB) LIST=$(ECO2_SPARES)/final.list $(layout_session) flow/spare_list.tcl \
-	  > $(ECO2_SPARES)/final_list.log 2>&1 || { tail -5 $(ECO2_SPARES)/final_list.log; exit 1; }
-	$(PYTHON) flow/check_spares.py --list $(ECO2_SPARES)/final.list --fences $(LP_FENCES) --out $(ECO2_SPARES)/final.txt \
-	  --eco-nets $(ECO2_NETS) --def $(ECO2_LAYOUT_DEF)
-	sed '/^group /,$$d' $(ECO2_SPARES)/final.txt
-
-eco2-check-placed:
-	+$(LP_MAKE) check-placed CHECK_PLACED_DEF=$(ECO2_LAYOUT_DEF) CHECK_DIR=$(ECO2_DIR)/checks
-
-eco2-layers:
-	$(PYTHON) flow/compare_layers.py --start $(LP_FINAL)/bsc.def --eco $(ECO2_LAYOUT_DEF) --layers $(ECO2_KEPT_LAYERS)
-
-# The spare list is the one eco2-spare-check wrote.
-eco2-checks-bad:
-	sh tests/eco2_bad/run.sh $(PYTHON) $(ECO2_LAYOUT_DEF) $(LP_PLACE)/scan_chains.txt $(ECO2_NETS) $(ECO2_CHECKS_BAD)/chains
-	sh tests/eco2_bad/spares.sh $(PYTHON) $(ECO2_LAYOUT_DEF) $(ECO2_SPARES)/final.list $(LP_FENCES) $(ECO2_NETS) \
-	  $(ECO2_CHECKS_BAD)/spares
-	sh tests/eco2_bad/layers.sh $(PYTHON) $(LP_FINAL)/bsc.def $(ECO2_LAYOUT_DEF) $(ECO2_CHECKS_BAD)/layers
-	sh tests/eco2_bad/placed.sh $(PYTHON) $(ECO2_LAYOUT_DEF) $(ECO2_NETS) $(SYNTH_SDC) $(ECO2_PLATFORM) \
-	  $(ECO2_CHECKS_BAD)/placed "openroad -threads $(THREADS) -exit"
-
-# ECO 2 SIGN-OFF
-# The sign-off command on the ECO's configuration, then the project's own checks on its final
-# netlist and layout: the bench cases on both RTLs, the net list proof, chains, spares, placed
-# design, layers, scan flush, four-state check, equivalence, grid, layers and SLVT share, power
-# split, gate list, clock insertion, the macro clock check and the tapped leaf against release 1.4.
-ECO2_SIGNOFF_OUT ?= $(BUILD)/signoff/bsc_eco2
-ECO2_LEAF         = clknet_leaf_5_ctrl_clk
-ECO2_MACRO_BAD    = $(ECO2_DIR)/macro_clock_bad
-
-.PHONY: eco2-signoff eco2-checks eco2-equiv eco2-power-split eco2-power-split-bad eco2-gate-list eco2-clock-insertion eco2-macro-clock-bad eco2-leaf
-
-# Sign-off reads the patched copy's RTL and bench and its synthesis besides the layout.
-eco2-signoff: eco2 eco2-synth
-	signoff run signoff/bsc_eco2.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(ECO2_SIGNOFF_OUT)
-	$(MAKE) --no-print-directory eco2-checks
-
-eco2-checks: eco2
-	$(MAKE) --no-print-directory eco2-bench eco2-bench-base eco2-netlist-check
-	$(MAKE) --no-print-directory eco2-check-floorplan eco2-spare-check eco2-check-placed eco2-layers eco2-checks-bad
-	+$(LP_MAKE) scan-flush SCAN_NETLIST=$(ECO2_FINAL)/bsc.v SCAN_CHAINS=$(ECO2_CHAINS) SCAN_DIR=$(ECO2_DIR)/scan
-	+$(ECO2_MAKE) xcheck xcheck-netlist XCHECK_NETLIST=$(ECO2_FINAL)/bsc.v
-	$(MAKE) --no-print-directory eco2-equiv eco2-equiv-final eco2-equiv-final-bad
-	+$(ECO2_MAKE) checks FINAL_DIR=$(ECO2_FINAL)
-	$(MAKE) --no-print-directory eco2-power-split eco2-power-split-bad eco2-gate-list eco2-clock-insertion eco2-macro-clock-bad eco2-leaf
-
-# Equivalence in two steps: the patched RTL against its synthesis in the equivalence checker, then the final
-# netlist against that synthesis register by register, the spare flop paired with last_write.
-# The checker on the final netlist against the RTL gave no answer (run r29),
-# since the final netlist has release 1.4's structure and the hints follow the new synthesis.
-ECO2_FINAL_CHECK = $(ECO2_DIR)/final_check
-
-# The second step again in the equivalence checker: the final netlist, its spare flop under
-# last_write's name, against the patched synthesis as the reference (run r30). The bad candidate
-# feeds the spare flop its own output.
-ECO2_EQUIV_FINAL = $(ECO2_DIR)/equiv_final
-
-.PHONY: eco2-equiv-final eco2-equiv-final-bad
-
-eco2-equiv-final: eco2-synth
-	rm -rf $(ECO2_EQUIV_FINAL)
-	mkdir -p $(ECO2_EQUIV_FINAL)
-	$(PYTHON) flow/drop_ports.py --netlist $(ECO2_FINAL)/bsc.v --rename '$(ECO2_PAIR)' --out $(ECO2_EQUIV_FINAL)/bsc.v
-	+$(ECO2_MAKE) equiv-netlists EQUIV_NETLIST=$(ECO2_EQUIV_FINAL)/bsc.v EQUIV_REFERENCE=$(ECO2_SYNTH) \
-	  EQUIV_DIR=$(REAL_BUILD)/eco2/bsc/equiv_final
-
-eco2-equiv-final-bad: eco2-synth
-	rm -rf $(ECO2_EQUIV_FINAL)_bad
-	mkdir -p $(ECO2_EQUIV_FINAL)_bad
-	$(PYTHON) flow/drop_ports.py --netlist $(ECO2_FINAL)/bsc.v --rename '$(ECO2_PAIR)' --out $(ECO2_EQUIV_FINAL)_bad/good.v
-	sed 's/\.D(eco2_last_write_d)/.D(eco2_last_write_n)/' $(ECO2_EQUIV_FINAL)_bad/good.v > $(ECO2_EQUIV_FINAL)_bad/bsc.v
-	test "$$(cmp -l $(ECO2_EQUIV_FINAL)_bad/good.v $(ECO2_EQUIV_FINAL)_bad/bsc.v | wc -l)" -gt 0
-	+$(ECO2_MAKE) equiv-netlists EQUIV_NETLIST=$(ECO2_EQUIV_FINAL)_bad/bsc.v EQUIV_REFERENCE=$(ECO2_SYNTH) \
-	  EQUIV_DIR=$(REAL_BUILD)/eco2/bsc/equiv_final_bad EQUIV_DIFFERENT=1
-
-eco2-equiv: eco2-synth
-	+$(ECO2_MAKE) equiv EQUIV_NETLIST=$(ECO2_SYNTH) EQUIV_DIR=$(REAL_BUILD)/eco2/bsc/equiv_synth
-	rm -rf $(ECO2_FINAL_CHECK)
-	$(PYTHON) flow/eco_diff.py --old $(ECO2_FINAL)/bsc.v --new $(ECO2_SYNTH) $(addprefix --lib ,$(ECO2_LIBS)) \
-	  --pair '$(ECO2_PAIR)' --spares spare_ --expect-equal --work $(ECO2_FINAL_CHECK)/work \
-	  --tcl $(ECO2_FINAL_CHECK)/unused.tcl --report $(ECO2_FINAL_CHECK)/report.txt
-
-eco2-power-split:
-	$(PYTHON) flow/power_split.py --run $(ECO2_SIGNOFF_OUT) --def $(ECO2_FINAL)/bsc.def --limits signoff/bsc_lp.limits.toml \
-	  --label "ECO 2" --units --logic-max $(LP_LOGIC_MW) --used-spares eco/eco2_nets.txt --used-unit u_ctrl_axi \
-	  --out $(ECO2_DIR)/power_split.txt
-
-# A net list that names a spare the layout lacks must fail the split.
-eco2-power-split-bad:
-	rm -rf $(ECO2_DIR)/power_split_bad
-	mkdir -p $(ECO2_DIR)/power_split_bad
-	{ cat eco/eco2_nets.txt; echo "spare_99_inv0 A eco2_none function"; } > $(ECO2_DIR)/power_split_bad/nets.txt
-	! $(PYTHON) flow/power_split.py --run $(ECO2_SIGNOFF_OUT) --def $(ECO2_FINAL)/bsc.def --limits signoff/bsc_lp.limits.toml \
-	  --used-spares $(ECO2_DIR)/power_split_bad/nets.txt > $(ECO2_DIR)/power_split_bad/split.log 2>&1
-	grep "FAIL 1 used spares not in instances.tsv, first spare_99_inv0" $(ECO2_DIR)/power_split_bad/split.log
-	@echo "eco2-power-split-bad: the net list with a missing spare failed, as it should"
-
-eco2-gate-list:
-	$(PYTHON) flow/gate_list.py --def $(ECO2_FINAL)/bsc.def --activity $(ECO2_SIGNOFF_OUT)/activity/activity.tcl \
-	  --out $(ECO2_DIR)/gate_list.txt
-
-eco2-clock-insertion:
-	PLATFORM_DIR=$(ECO2_PLATFORM) DEF=$(ECO2_FINAL)/bsc.def SPEF=$(ECO2_FINAL)/bsc.spef SDC=$(ROOT)/constraints/bsc_flow.sdc \
-	  openroad -threads $(THREADS) -exit flow/clock_insertion.tcl > $(ECO2_DIR)/clock_insertion.log 2>&1 \
-	  || { grep "^insertion" $(ECO2_DIR)/clock_insertion.log; exit 1; }
-	sed -n '/clock sinks/,$$p' $(ECO2_DIR)/clock_insertion.log | tee $(ECO2_DIR)/clock_insertion.txt
-
-eco2-macro-clock-bad: eco2-src
-	rm -rf $(ECO2_MACRO_BAD)
-	mkdir -p $(ECO2_MACRO_BAD)
-	cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(ECO2_SRC)/model $(ECO2_SRC)/tests $(ECO2_MACRO_BAD)/
-	sed -i "s/u_macro_gate (.clk(clk), .en(req_q), /u_macro_gate (.clk(clk), .en(1'b1),  /" $(ECO2_MACRO_BAD)/rtl/bsc_sram_256x64.sv
-	grep -q "u_macro_gate (.clk(clk), .en(1'b1)" $(ECO2_MACRO_BAD)/rtl/bsc_sram_256x64.sv
-	if $(call eco2_bench_command,$(ECO2_MACRO_BAD),workload) > $(ECO2_MACRO_BAD)/sim.log 2>&1 \
-	  && ! grep -q "macro clock rose in a cycle with ce_in 0" $(ECO2_MACRO_BAD)/sim.log; then \
-	  echo "eco2-macro-clock-bad: the workload passed with the macro gates tied open"; exit 1; fi
-	grep -m 1 "macro clock rose in a cycle with ce_in 0" $(ECO2_MACRO_BAD)/sim.log
-
-# Clock arrival and hold at every sink of the tapped leaf, release 1.4 against the ECO, with
-# each layout's sign-off parasitics, one corner a session.
-eco2-leaf:
-	mkdir -p $(ECO2_DIR)/leaf
-	for layout in base:$(LP_FINAL):$(LP_SIGNOFF_OUT) eco:$(ECO2_FINAL):$(ECO2_SIGNOFF_OUT); do \
-	  set -- $$(echo $$layout | tr : ' '); \
-	  for corner in SS FF; do \
-	    PLATFORM_DIR=$(ECO2_PLATFORM) CORNER=$$corner DEF=$$2/bsc.def SPEF=$$3/parasitics/$$corner.spef \
-	      SDC=$(SYNTH_SDC) LEAF=$(ECO2_LEAF) $(layout_session) flow/leaf_sinks.tcl > $(ECO2_DIR)/leaf/$$1_$$corner.txt 2>&1 \
-	      || { tail -5 $(ECO2_DIR)/leaf/$$1_$$corner.txt; exit 1; }; \
-	  done; \
+r16-bench: r16-src
+	mkdir -p $(R16_DIR)/bench
+	for test in $(R16_TESTS); do \
+	  log=$(R16_DIR)/bench/$$test.log; \
+	  ( $(call eco2_bench_command,$(R16_SRC),$$test) ) > $$log 2>&1 && grep -qx "BENCH PASS" $$log \
+	    || { grep -m 5 "ERROR" $$log; echo "r16-bench: $$test failed, see $$log"; exit 1; }; \
+	  echo "r16-bench: $$test passed"; \
 	done
-	$(PYTHON) flow/leaf_table.py --base $(ECO2_DIR)/leaf/base_SS.txt $(ECO2_DIR)/leaf/base_FF.txt \
-	  --eco $(ECO2_DIR)/leaf/eco_SS.txt $(ECO2_DIR)/leaf/eco_FF.txt --out $(ECO2_DIR)/leaf.txt
 
-# ECO 2 HAND-OFF
-# Views of the ECO layout with its sign-off run, checked as release 1.4's were, and the abstract's
-# pins against release 1.4's.
-.PHONY: eco2-handoff eco2-views eco2-lef-pins eco2-integration-figures eco2-worst-paths eco2-picture
+r16-bench-base: r16-src eco2-src
+	rm -rf $(R16_BENCH_BASE)
+	mkdir -p $(R16_BENCH_BASE)/logs
+	cp -r $(ECO2_SRC)/rtl $(R16_SRC)/tb $(R16_SRC)/model $(R16_SRC)/tests $(R16_BENCH_BASE)/
+	for test in $(R16_TESTS); do \
+	  log=$(R16_BENCH_BASE)/logs/$$test.log; \
+	  ( $(call eco2_bench_command,$(R16_BENCH_BASE),$$test) ) > $$log 2>&1; \
+	  grep -q "BENCH FAIL" $$log || { \
+	    echo "r16-bench-base: $$test did not end in BENCH FAIL on release 1.5's RTL, see $$log"; exit 1; }; \
+	  { grep -m 1 "ERROR.*$$test" $$log || grep -m 1 "ERROR" $$log; } | cut -c1-200 | grep . \
+	    || { echo "r16-bench-base: no error line of $$test in $$log"; exit 1; }; \
+	done
 
-eco2-handoff:
-	+$(LP_MAKE) handoff-views HANDOFF_LAYOUT=$(ECO2_FINAL) SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT) \
-	  HANDOFF_DIR=$(ECO2_DIR)/handoff HANDOFF_WORK=$(ECO2_DIR)/handoff_work HANDOFF_CONFIG=signoff/bsc_eco2.toml
+# RELEASE 1.6 SIGN-OFF
+# The sign-off command on release 1.6's configuration, then the project's own scripts on its final
+# netlist and layout, as for release 1.4: the cases of the mends on both RTLs, scan flush,
+# four-state check, equivalence with its RTL, grid, layers and SLVT share, the floorplan and scan
+# check, the placed-design check, the spare check on the placed and final databases, the
+# abstract's pins against release 1.4's, the power split, the gate list, clock insertion and
+# the macro clock check.
+R16_SIGNOFF_OUT ?= $(BUILD)/signoff/bsc_r16
+R16_MACRO_BAD    = $(R16_DIR)/macro_clock_bad
+R16_LEF_PINS_DIR = $(R16_DIR)/lef_pins
 
-eco2-views:
-	+$(LP_MAKE) check-views VIEWS_LAYOUT=$(ECO2_FINAL) VIEW_DIR=$(ECO2_DIR)/handoff VIEWS_CHECK_DIR=$(ECO2_DIR)/views_check \
-	  LAYOUT_NAME="the ECO 2 layout in $(patsubst $(ROOT)/%,%,$(ECO2_FINAL))"
+.PHONY: r16-signoff r16-checks r16-handoff r16-views r16-worst-paths r16-integration-figures r16-picture \
+        r16-lef-pins r16-power-split r16-power-split-bad r16-gate-list r16-gate-list-bad \
+        r16-clock-insertion r16-clock-insertion-bad r16-macro-clock-bad
 
-eco2-lef-pins:
-	$(PYTHON) flow/compare_lef_pins.py --reference $(LP_LEF_PINS_DIR)/low_power.lef --candidate $(ECO2_DIR)/handoff/bsc.lef
+r16-signoff: r16-final
+	signoff run signoff/bsc_r16.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(R16_SIGNOFF_OUT)
+	$(MAKE) --no-print-directory r16-checks
 
-eco2-integration-figures:
-	+$(LP_MAKE) integration-figures INTEGRATION_LAYOUT=$(ECO2_FINAL) INTEGRATION_DIR=$(ECO2_DIR)/integration \
-	  LAYOUT_NAME="the ECO 2 layout in $(patsubst $(ROOT)/%,%,$(ECO2_FINAL))"
+r16-checks: r16-final
+	$(MAKE) --no-print-directory r16-bench r16-bench-base
+	+$(R16_MAKE) scan-flush SCAN_NETLIST=$(R16_FINAL)/bsc.v
+	+$(R16_MAKE) xcheck xcheck-netlist XCHECK_NETLIST=$(R16_FINAL)/bsc.v
+	+$(R16_MAKE) equiv EQUIV_NETLIST=$(R16_FINAL)/bsc.v
+	+$(R16_MAKE) checks
+	$(PYTHON) flow/check_floorplan.py --def $(R16_FINAL)/bsc.def --chains $(R16_PLACE)/scan_chains.txt
+	sh tests/floorplan_bad/macro_gate.sh $(PYTHON) $(R16_FINAL)/bsc.def $(R16_PLACE)/scan_chains.txt $(R16_DIR)/floorplan_bad
+	sh tests/floorplan_bad/spare_flop.sh $(PYTHON) $(R16_FINAL)/bsc.def $(R16_PLACE)/scan_chains.txt $(R16_DIR)/spare_flop_bad
+	+$(R16_MAKE) check-placed check-placed-tie-bad
+	+$(R16_MAKE) check-placed CHECK_PLACED_DEF=$(R16_FINAL)/bsc.def
+	+$(R16_MAKE) spare-check-placed spare-check-final spare-check-bad
+	$(MAKE) --no-print-directory r16-lef-pins
+	$(MAKE) --no-print-directory r16-power-split r16-power-split-bad r16-gate-list r16-gate-list-bad
+	$(MAKE) --no-print-directory r16-clock-insertion r16-clock-insertion-bad r16-macro-clock-bad
+	+$(R16_MAKE) icg-views-bad
 
-eco2-worst-paths:
-	+$(LP_MAKE) worst-paths WORST_LAYOUT=$(ECO2_FINAL) WORST_SIGNOFF=$(ECO2_SIGNOFF_OUT) WORST_DIR=$(ECO2_DIR)/worst_paths
+r16-power-split:
+	$(PYTHON) flow/power_split.py --run $(R16_SIGNOFF_OUT) --def $(R16_FINAL)/bsc.def --limits signoff/bsc_lp.limits.toml \
+	  --label "release 1.6" --units --logic-max $(LP_LOGIC_MW) --out $(R16_DIR)/power_split.txt
 
-eco2-picture:
-	convert $(ECO2_FINAL)/bsc.png -resize 640x -strip $(ROOT)/doc/bsc_eco2_layout.png
-	PLATFORM_DIR=$(ECO2_PLATFORM) DEF=$(ECO2_FINAL)/bsc.def NETS=$(ECO2_NETS) TOUCHED=$(ECO2_ROUTE)/touched.txt \
-	  IMAGE=$(ECO2_DIR)/bsc_eco2_change.png QT_QPA_PLATFORM=offscreen \
-	  openroad -gui flow/eco2_image.tcl > $(ECO2_DIR)/image.log 2>&1 || { tail -5 $(ECO2_DIR)/image.log; exit 1; }
-	grep "^eco2_image:" $(ECO2_DIR)/image.log
-	convert $(ECO2_DIR)/bsc_eco2_change.png -resize 1200x -strip $(ROOT)/doc/bsc_eco2_change.png
+r16-power-split-bad:
+	sh tests/power_split_bad/run.sh $(PYTHON) $(R16_SIGNOFF_OUT) $(R16_FINAL)/bsc.def signoff/bsc_lp.limits.toml \
+	  $(R16_DIR)/power_split_bad
 
-# The ID tap's screen on release 1.4's layout with its sign-off parasitics: read data paths
-# within 15 ps of the setup goal, and the slack of each tap net against ECO 1's arrival rule.
-.PHONY: eco2-tap-screen
+r16-gate-list:
+	$(PYTHON) flow/gate_list.py --def $(R16_FINAL)/bsc.def --activity $(R16_SIGNOFF_OUT)/activity/activity.tcl \
+	  --out $(R16_DIR)/gate_list.txt
 
-eco2-tap-screen:
-	PLATFORM_DIR=$(ECO2_PLATFORM) CORNER=SS DEF=$(LP_FINAL)/bsc.def SPEF=$(LP_SIGNOFF_OUT)/parasitics/SS.spef \
-	  SDC=$(SYNTH_SDC) GOAL_PS=80.5 TAPS="u_regs._0567_ 2 1 u_regs._0587_ 2 1" \
-	  $(layout_session) flow/eco2_tap_screen.tcl > $(ECO2_DIR)/tap_screen.txt 2>&1 \
-	  || { tail -5 $(ECO2_DIR)/tap_screen.txt; exit 1; }
-	grep "^near\|^read data\|^tap" $(ECO2_DIR)/tap_screen.txt
+r16-gate-list-bad:
+	sh tests/gate_list_bad/run.sh $(PYTHON) $(R16_SIGNOFF_OUT)/activity/activity.tcl $(R16_FINAL)/bsc.def \
+	  $(R16_DIR)/gate_list_bad
 
-# ECO 2 DRC
-# Sign-off's DRC draws on the ECO layout, side by side (make -j 4 eco2-drc-seeds), and the windows
-# that hold a shape of a changed net, which the draws together must all have covered. No cell
-# was added or removed, so only the rerouted nets mark windows.
-ECO2_DRC_OUT   = $(ECO2_DIR)/signoff_drc
-ECO2_DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14
-ECO2_DRC_RUNS  = $(ECO2_SIGNOFF_OUT) $(foreach seed,$(ECO2_DRC_SEEDS),$(ECO2_DRC_OUT)_$(seed))
+R16_INSERTION = PLATFORM_DIR=$(R16_PLATFORM) DEF=$(R16_FINAL)/bsc.def SPEF=$(R16_FINAL)/bsc.spef \
+  SDC=$(ROOT)/constraints/bsc_flow.sdc openroad -threads $(THREADS) -exit flow/clock_insertion.tcl
 
-.PHONY: eco2-drc-seeds eco2-drc-windows
+r16-clock-insertion: r16-final
+	$(R16_INSERTION) > $(R16_DIR)/clock_insertion.log 2>&1 || { grep "^insertion" $(R16_DIR)/clock_insertion.log; exit 1; }
+	sed -n '/clock sinks/,$$p' $(R16_DIR)/clock_insertion.log | tee $(R16_DIR)/clock_insertion.txt
 
-eco2-drc-seeds:
-	$(MAKE) --no-print-directory drc-seeds DRC_CONFIG=signoff/bsc_eco2.toml DRC_OUT=$(ECO2_DRC_OUT) \
-	  DRC_SEEDS="$(ECO2_DRC_SEEDS)"
+r16-clock-insertion-bad: r16-final
+	if INSERTION_LIMIT=1 $(R16_INSERTION) > $(R16_DIR)/clock_insertion_bad.log 2>&1; then \
+	  echo "r16-clock-insertion-bad: a limit of 1 ps passed"; exit 1; fi
+	grep "^insertion: FAIL" $(R16_DIR)/clock_insertion_bad.log
 
-eco2-drc-windows:
-	mkdir -p $(ECO2_DIR)/drc_windows
-	: > $(ECO2_DIR)/drc_windows/none.txt
-	$(KLAYOUT_PYTHON) flow/eco_drc_windows.py --start $(LP_FINAL)/bsc.def --eco $(ECO2_FINAL)/bsc.def \
-	  --eco-route $(ECO2_ROUTE)/bsc.def --added $(ECO2_DIR)/drc_windows/none.txt --removed $(ECO2_DIR)/drc_windows/none.txt \
-	  --lef $(ECO2_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(ECO2_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-	  --lef $(ECO2_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef --lef $(ECO2_PLATFORM)/lef/fakeram_256x64.lef \
-	  --require-all --out $(ECO2_DIR)/drc_windows.txt $(ECO2_DRC_RUNS)
+r16-macro-clock-bad: r16-src
+	rm -rf $(R16_MACRO_BAD)
+	mkdir -p $(R16_MACRO_BAD)
+	cp -r $(R16_SRC)/rtl $(R16_SRC)/tb $(R16_SRC)/model $(R16_SRC)/tests $(R16_MACRO_BAD)/
+	sed -i "s/u_macro_gate (.clk(clk), .en(req_q), /u_macro_gate (.clk(clk), .en(1'b1),  /" $(R16_MACRO_BAD)/rtl/bsc_sram_256x64.sv
+	grep -q "u_macro_gate (.clk(clk), .en(1'b1)" $(R16_MACRO_BAD)/rtl/bsc_sram_256x64.sv
+	if $(call eco2_bench_command,$(R16_MACRO_BAD),workload) > $(R16_MACRO_BAD)/sim.log 2>&1 \
+	  && ! grep -q "macro clock rose in a cycle with ce_in 0" $(R16_MACRO_BAD)/sim.log; then \
+	  echo "r16-macro-clock-bad: the workload passed with the macro gates tied open"; exit 1; fi
+	grep -m 1 "macro clock rose in a cycle with ce_in 0" $(R16_MACRO_BAD)/sim.log
+
+# The abstract's pins against release 1.4's, both written by the hand-off's script.
+r16-lef-pins: r16-final lp-final
+	mkdir -p $(R16_LEF_PINS_DIR)
+	for layout in $(LP_FINAL):release_1.4 $(R16_FINAL):release_1.6; do \
+	  PLATFORM_DIR=$(R16_PLATFORM) DEF=$${layout%%:*}/bsc.def LEF=$(R16_LEF_PINS_DIR)/$${layout##*:}.lef \
+	    $(layout_session) flow/write_abstract.tcl > $(R16_LEF_PINS_DIR)/$${layout##*:}.log 2>&1 \
+	    || { tail -20 $(R16_LEF_PINS_DIR)/$${layout##*:}.log; exit 1; }; \
+	done
+	$(PYTHON) flow/compare_lef_pins.py --reference $(R16_LEF_PINS_DIR)/release_1.4.lef --candidate $(R16_LEF_PINS_DIR)/release_1.6.lef
+	sh tests/lef_pins_bad/run.sh $(PYTHON) $(R16_LEF_PINS_DIR)/release_1.4.lef $(R16_LEF_PINS_DIR)/bad
+
+# RELEASE 1.6 HAND-OFF
+# Views, worst paths and integration figures, by the scripts that measured release 1.4's.
+r16-handoff: r16-final
+	+$(R16_MAKE) handoff-views SIGNOFF_OUT=$(R16_SIGNOFF_OUT) HANDOFF_CONFIG=signoff/bsc_r16.toml
+
+r16-views:
+	+$(R16_MAKE) check-views check-views-bad SIGNOFF_OUT=$(R16_SIGNOFF_OUT)
+
+r16-worst-paths:
+	+$(R16_MAKE) worst-paths WORST_SIGNOFF=$(R16_SIGNOFF_OUT)
+
+r16-integration-figures:
+	+$(R16_MAKE) integration-figures LAYOUT_NAME="the release 1.6 layout in $(patsubst $(ROOT)/%,%,$(R16_FINAL))"
+
+r16-picture: r16-final
+	convert $(R16_FINAL)/bsc.png -resize 640x -strip $(ROOT)/doc/bsc_r16_layout.png
+	PLATFORM_DIR=$(R16_PLATFORM) DEF=$(R16_FINAL)/bsc.def IMAGE=$(R16_DIR)/bsc_spares.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui flow/spare_image.tcl > $(R16_DIR)/spare_image.log 2>&1 || { tail -5 $(R16_DIR)/spare_image.log; exit 1; }
+	convert $(R16_DIR)/bsc_spares.png -resize 1200x -strip $(ROOT)/doc/bsc_r16_spares.png
+
+# Sign-off's DRC draws on release 1.6's layout, side by side (make -j 4 r16-drc-seeds), and the
+# windows that they and the sign-off run's default draw covered together.
+R16_DRC_OUT   = $(R16_DIR)/signoff_drc
+R16_DRC_SEEDS ?= 1 2 3 4
+R16_DRC_RUNS  = $(R16_SIGNOFF_OUT) $(foreach seed,$(R16_DRC_SEEDS),$(R16_DRC_OUT)_$(seed))
+
+.PHONY: r16-drc-seeds r16-drc-windows
+
+r16-drc-seeds:
+	$(MAKE) --no-print-directory drc-seeds DRC_CONFIG=signoff/bsc_r16.toml DRC_OUT=$(R16_DRC_OUT) \
+	  DRC_SEEDS="$(R16_DRC_SEEDS)"
+
+r16-drc-windows:
+	$(MAKE) --no-print-directory drc-windows DRC_DEF=$(patsubst $(ROOT)/%,%,$(R16_FINAL))/bsc.def DRC_RUNS="$(R16_DRC_RUNS)"
