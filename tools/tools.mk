@@ -50,15 +50,3 @@ eco_orfs_command = $(MAKE) -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYPNR) \
   NUM_CORES=$(THREADS) \
   $(foreach file,1_2_yosys.v 1_2_yosys.sdc 5_route.odb 5_route.sdc,-o $(ECO_ORFS_RESULTS)/$(file))
-
-# ECO 2
-# The stock flow's final stage on ECO 2's database, with the low-power build's floorplan and platform.
-ECO2_ORFS_RESULTS = $(ECO2_DIR)/orfs/results/asap7/bsc/base
-
-eco2_orfs_command = $(MAKE) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(ROOT)/flow/config.mk \
-  WORK_HOME=$(ECO2_DIR)/orfs \
-  BSC_BUILD=$(LP_DIR) \
-  OPENROAD_EXE=$(LAYPNR) \
-  NUM_CORES=$(THREADS) \
-  $(foreach file,1_2_yosys.v 1_2_yosys.sdc 5_route.odb 5_route.sdc,-o $(ECO2_ORFS_RESULTS)/$(file))
