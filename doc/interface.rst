@@ -530,9 +530,13 @@ Resets
 ------
 
 Each reset input goes through a two-flop synchronizer of its own clock, for assertion and
-for release. The "out of reset" flag of a domain is the synchronizer's last flop. A reset
-is therefore seen from the second rising edge after the pin falls, and stops being seen from
-the second rising edge after it rises. Both clocks must run during reset.
+for release. The "out of reset" flag of the control domain is its synchronizer's last flop,
+so a control reset is seen from the second rising edge of ``ctrl_clk`` after the pin falls,
+and stops being seen from the second rising edge after it rises. From release 1.6 the core
+flag follows its synchronizer through two more ``core_clk`` flops, so a core reset is seen
+from the fourth rising edge of ``core_clk`` after the pin falls and stops being seen from the
+fourth after it rises. The control slave raises a ready only when the synchronizer shows no
+core reset coming within those two cycles. Both clocks must run during reset.
 
 Minimum length: 16 ``core_clk`` cycles for each reset, alone or together. This covers both
 synchronizers, the registered reset tree and the handshake between the domains.

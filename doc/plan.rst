@@ -353,6 +353,15 @@ because ASAP7 has no scan flop with an asynchronous reset. A reset therefore nee
 clock. The minimum length of 16 core cycles covers the two synchronizer flops (2 core or 4
 core cycles on the control side), the tree flop and the control handshake.
 
+From release 1.6 the core flag is the synchronizer's output delayed by two more core flops.
+The control slave decides its readys at a control edge from the core state of the core cycle
+before, so a ready raised there stays high for a whole control cycle. A gate on the port from
+the core flag of the current cycle would have to reach ``ctrl_*ready`` within one core period
+less the 1,050 ps output budget, which no path can do. Instead the slave raises a ready only
+when the synchronizer output and its first delayed copy are both high, so the core flag cannot
+fall during a control cycle in which a ready is high. A core reset is seen two core cycles
+later than in release 1.5 at every core port.
+
 Scan shift runs both clock pins at 100 MHz in phase with ``scan_en`` high. Chains 0 to 6
 hold the ``core_clk`` flops and chain 7 the ``ctrl_clk`` flops. Synchronizers and macros
 are not on chains.
