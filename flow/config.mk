@@ -52,6 +52,7 @@ endif
 
 # PLACEMENT
 export PLACE_DENSITY          = 0.60
+export POST_RESIZE_TCL        = $(BSC_FLOW)/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL  = $(BSC_FLOW)/release_fences.tcl
 
 ifneq ($(wildcard $(BSC_FLOW)/scan_stitch.tcl),)
