@@ -28,8 +28,8 @@ Make targets
    * - ``make groute``
      - global route alone after the tree, to judge a floorplan or tree change
    * - ``make signoff``
-     - the whole flow to GDS, the ECO on it, the speed grade's and the low-power layouts, the
-       sign-off command on all four (``SIGNOFF_FLAGS=--release`` for the release bars,
+     - the whole flow to GDS, the ECO on it, the speed grade's, the low-power and release 1.6's
+       layouts, the sign-off command on all five (``SIGNOFF_FLAGS=--release`` for the release bars,
        ``SIGNOFF_JOBS`` for its jobs), and the project's own scripts; ``make signoff-base``
        stops after release 1.0
    * - ``make drc-seeds``, ``make drc-windows``
@@ -116,34 +116,32 @@ Make targets
        ``make lp-integration-figures``, ``make lp-picture``
      - the low-power implementation's hand-off views, checked, its port groups, integration
        figures, its picture and the picture with the spare groups highlighted
-   * - ``make eco2-src``, ``make eco2-synth``
-     - ECO 2's patched copy in ``build/eco2/src`` (``eco/eco2.patch`` on the low-power copy) and
-       its synthesis, for sign-off's equivalence and the net list proof
-   * - ``make eco2-bench``, ``make eco2-bench-base``
-     - the six cases of ECO 2, each on the patched RTL (must pass) and on release 1.4's RTL
-       under the same bench (each must fail with an error line naming it)
-   * - ``make eco2-netlist-check``, ``make eco2-tap-screen``
-     - the net list applied to release 1.4's final netlist and proved equal to the patched
-       RTL's synthesis, a net list without the ``ID`` tap that must fail, and the tap's screen
-   * - ``make eco2``, ``make eco2-route``, ``make eco2-final``
-     - the metal-only change on release 1.4's final database (touched-net listing, routing of
-       the changed nets, DEF compare and layer compare), then the flow's final stage
-   * - ``make eco2-signoff``, ``make eco2-checks``
-     - sign-off of ``signoff/bsc_eco2.toml`` and the own checks: chains, spares, placed design,
-       layers and their bad inputs, scan flush, four-state check, equivalence in two steps,
-       grid, power split with the used spares as function cells, gate list, clock insertion,
-       macro clock check and the tapped leaf's table
-   * - ``make eco2-equiv-final``, ``make eco2-equiv-final-bad``, ``make eco2-power-split-bad``
-     - parts of ``eco2-checks``: the final netlist against the patched synthesis in the
-       equivalence checker, a candidate whose spare flop reads its own output (must be found
-       different), and a net list that names a spare the layout lacks (the split must fail)
-   * - ``make -j 4 eco2-drc-seeds``, ``make eco2-drc-windows``
-     - sign-off's DRC draws on the ECO layout (``ECO2_DRC_SEEDS``) and the windows that hold a
-       changed net's shape, each of which some draw must cover
-   * - ``make eco2-handoff``, ``make eco2-views``, ``make eco2-lef-pins``,
-       ``make eco2-integration-figures``, ``make eco2-worst-paths``, ``make eco2-picture``
-     - ECO 2's hand-off views with their checks, the abstract's pins against release 1.4's,
-       integration figures, port groups, and the pictures of the layout and of the change
+   * - ``make eco2-src``, ``make eco2-bench``, ``make eco2-bench-base``
+     - ECO 2's patched copy in ``build/eco2/src`` (``eco/eco2.patch`` on the low-power copy), the
+       base of release 1.6, and its six cases on the patched RTL (must pass) and on release
+       1.4's RTL under the same bench (each must fail with an error line naming it). ECO 2's
+       synthesis, net list proof, route, sign-off, checks, hand-off and DRC targets run at
+       commit 2006718
+   * - ``make r16-src``, ``make r16-<target>``
+     - release 1.6: ECO 2's patched copy with ``r16/r16.patch`` in ``build/r16/src``, and any
+       target of the flow on it in ``build/r16/`` with the low-power settings and spare cells
+       (``r16-synth``, ``r16-place``, ``r16-final``)
+   * - ``make r16-bench``, ``make r16-bench-base``
+     - the five cases of release 1.6's mends on its RTL (must pass) and on release 1.5's RTL under
+       the same bench and cases (each must end in BENCH FAIL, and its first error line is shown)
+   * - ``make r16-signoff``, ``make r16-checks``
+     - sign-off of ``signoff/bsc_r16.toml`` and the own checks: the cases on both RTLs, scan
+       flush, four-state, equivalence, grid, layers and SLVT, floorplan and scan, placed design,
+       spares on the placed and final databases, the abstract's pins against release 1.4's,
+       power split, gate list, clock insertion and the macro clock check, each with its bad
+       input
+   * - ``make r16-handoff``, ``make r16-views``, ``make r16-worst-paths``,
+       ``make r16-integration-figures``, ``make r16-picture``
+     - release 1.6's hand-off views, checked, its port groups, integration figures, its picture
+       and the picture with the spare groups highlighted
+   * - ``make -j 4 r16-drc-seeds``, ``make r16-drc-windows``
+     - sign-off's DRC draws on release 1.6's layout (``R16_DRC_SEEDS``) and the windows they cover
+       with the sign-off run's draw
    * - ``make ci``
      - the landing check (the test command)
 
@@ -152,7 +150,7 @@ Release runs
 
 ``make signoff SIGNOFF_FLAGS=--release`` is the release run. It is made in a fresh clone of
 the release commit with ``build/`` a link to an empty folder, and signs off release 1.0, the
-ECO of release 1.1, the speed grade, the low-power implementation and ECO 2 on it with the
+ECO of release 1.1, the speed grade, the low-power implementation and release 1.6 with the
 release bars, each followed by the project's own scripts. The hand-off targets follow in the same clone. The
 commands of each release are given in the Uzhhorod-BSC releases, section "Rebuilding".
 
@@ -167,16 +165,14 @@ runs two streams side by side, and neither remakes the other's stamps.
   flow through placement, the placed-design and floorplan checks, equivalence of the placed
   netlist with the RTL, the scan shift and after-reset simulations, and the early sign-off run
   on the placed DEF. It then runs the design and bench checks of the ECO configuration on the
-  patched copy and the speed grade's lock, design and bench checks.
-- The second stream runs the low-power implementation's lock, design, bench and mutant checks,
-  its flow through placement with the same placed and floorplan checks, the tie-net and spare
-  flop bad inputs of those checks, the spare check and its three bad layouts, its early sign-off run,
-  equivalence of its placed netlist, its unit proofs and the ICG view script's bad inputs. It
-  ends with ECO 2's lock, design and bench checks on the patched copy and the six ECO 2 cases
-  on both RTLs. Its log is printed after the first stream's.
+  patched copy, and the lock, design and bench checks of the speed grade and of the low-power
+  implementation.
+- The second stream runs the delivered design, release 1.6: its lock, design, bench, coverage
+  and mutant checks, its flow through placement with the placed and floorplan checks, the
+  tie-net and spare flop bad inputs of those checks, the spare check and its three bad
+  layouts, its early sign-off run, equivalence of its placed netlist, the ICG view script's bad
+  inputs, the five cases of its mends on both RTLs and ECO 2's six cases on both RTLs. Its log
+  is printed after the first stream's.
 
-Release 1.0's mutants and the speed grade's mutants, flow, unit proofs and even-distance check
-run in ``make signoff`` only, because their RTL no longer changes. A fresh clone of commit
-9708e25 with an empty ``HOME`` on 8 threads took 22 min 27 s with the ECO 2 checks in the
-second stream (run r29; commit b4b1420 took 16 min 13 s in run r27; commit 50cfc99 took 15 min 22 s in run r25, and the same checks one
-after another took about 25 minutes).
+Release 1.0's mutants and the mutants, flow and unit proofs of the speed grade and the
+low-power implementation run in ``make signoff`` only, because their RTL no longer changes.

@@ -1083,3 +1083,59 @@ Checks
   directly (run r29).
 - The power split counts the used spares as function cells of ``u_ctrl_axi`` and the unused ones
   on the spare row.
+
+Release 1.6: mends of release 1.5 on a layout of its own
+--------------------------------------------------------
+
+Release 1.6 mends five function faults of release 1.5 and is laid out again with the
+low-power flow, its floorplan, pins, grid, tree rules, clock gates and spare groups. The RTL is
+release 1.5's with ``r16/r16.patch`` on top of ECO 2's patched copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - mend
+     - units
+   * - a strong path's sidelobe reported as its first path, with about the threshold's power
+     - a bin must also be above the peak power less 9 dB, and the first path climbs its lobe
+       (section "First-path detector")
+     - ``bsc_detect``
+   * - a held beam command holds the next repetition's clear
+     - two waiting records take a measured repetition and its detector results until its
+       command is accepted (section "Sequencer")
+     - ``bsc_sched``, ``bsc_report``
+   * - a twiddle write answered SLVERR after the macro took it
+     - a window write is acknowledged in the cycle in which it is issued, so the answer is
+       OKAY exactly when the macro has taken the write
+     - ``bsc_regs``, ``bsc_twiddle``
+   * - a control ready high while the core flag is low
+     - the core flag trails the synchronizer by two flops, and the slave raises a ready only
+       with no core reset due (section "Clocks, resets and modes")
+     - ``bsc``, ``bsc_ctrl_axi``
+   * - ``TRP_CFG0`` takes comb 4 with 6 symbols
+     - the pair is refused, and the ingest's shift entry for it is gone
+     - ``bsc_regs``, ``bsc_ingest``
+
+Why a new layout
+~~~~~~~~~~~~~~~~
+
+The waiting records add 350 flops behind two clock gates, the report unit gives up its 121
+result flops to the scheduler, and the detector gains one flop and three 32-bit compares. The
+56 spare groups hold 112 flops and 616 small gates, spread over the die, so the change cannot be
+made in metal. The floorplan has room: synthesis gives 42,078 cells and 11,008 flops, against
+41,154 and 10,663 for release 1.4.
+
+ECO 2's scripts, its net list and ``signoff/bsc_eco2.toml`` stay in the tree, unused by the
+build. They run at commit 2006718 (``make eco2-signoff`` there).
+
+Checks
+~~~~~~
+
+Release 1.6 is signed off with ``signoff/bsc_r16.toml``, which includes the low-power limits,
+and ``make r16-checks`` runs the low-power implementation's own scripts on it with the spare
+checks of release 1.4. Each fault has a bench test (``first_path``, ``held_beam``,
+``twiddle_reset_cut``, ``ready_core_reset``, ``cfg0_pairs``) that must pass on release 1.6's RTL
+and end in BENCH FAIL with its own error line on release 1.5's RTL under the same bench and
+cases (``make r16-bench r16-bench-base``). The sign-off bench runs them chained onto existing
+lines, since it allows 12 runs.
