@@ -182,9 +182,19 @@ groute: $(CTS_DIR)/bsc.def
 # FINAL
 final: $(FINAL_DIR)/bsc.gds
 
+# CTRL_CLOCK_TRIM puts that many buffers of the ctrl_clk delay chain on the faster flavour in the
+# final stage, on the routed database. Only release 1.6's make sets it, so the other layouts
+# keep their flow and their DEFs.
+CTRL_CLOCK_TRIM ?=
+ifneq ($(CTRL_CLOCK_TRIM),)
+export CTRL_CLOCK_TRIM
+export PRE_FINAL_REPORT_TCL := $(ROOT)/flow/ctrl_clock_trim.tcl
+endif
+
 $(STAMP_DIR)/final: $(ROUTE_DIR)/bsc.def flow/final_image.tcl flow/read_placed.tcl \
-                    flow/read_layout.tcl flow/report_layout.tcl $(LAYOUT_INPUTS) FORCE
-	+$(call write_stamp,$(LAYOUT_SETTINGS),,$(FINAL_DIR)/bsc.gds)
+                    flow/read_layout.tcl flow/report_layout.tcl $(if $(CTRL_CLOCK_TRIM),flow/ctrl_clock_trim.tcl) \
+                    $(LAYOUT_INPUTS) FORCE
+	+$(call write_stamp,$(LAYOUT_SETTINGS)$(if $(CTRL_CLOCK_TRIM), trim $(CTRL_CLOCK_TRIM)),,$(FINAL_DIR)/bsc.gds)
 
 $(FINAL_DIR)/bsc.gds: $(STAMP_DIR)/final
 	rm -f $(ORFS_RESULTS)/6_*
@@ -1326,7 +1336,8 @@ $(R16_SRC)/.done: $(STAMP_DIR)/$(R16_NAME)-src
 
 # Any target of the flow on release 1.6: make r16-place, r16-final, r16-scan-flush and so on.
 R16_MAKE = $(MAKE) --no-print-directory BUILD=$(R16_DIR) RTL_FILES="$(R16_RTL_FILES)" \
-  IR_LIMITS=signoff/bsc_lp.limits.toml SIM_CELL_MODELS=$(ROOT)/lp/icg_model.v EQUIV_REF_GROUPS=SEQ SPARE_CELLS=1
+  IR_LIMITS=signoff/bsc_lp.limits.toml SIM_CELL_MODELS=$(ROOT)/lp/icg_model.v EQUIV_REF_GROUPS=SEQ SPARE_CELLS=1 \
+  CTRL_CLOCK_TRIM=3
 
 r16-%: r16-src platform
 	+$(R16_MAKE) $*

@@ -79,3 +79,20 @@ bsc_lp,setup_slack_ns,0.064016
 bsc_lp,synth_cells,41154
 bsc_lp,timed_endpoints,46362
 bsc_lp,wire_length_um,611228
+bsc_r16,bench_butterfly_engines,2
+bsc_r16,bench_held_measurement_cycles,26899
+bsc_r16,bench_measurement_cycles,26986
+bsc_r16,cell_area_um2,8389.64
+bsc_r16,core_area_um2,44584.6
+bsc_r16,die_area_um2,46543
+bsc_r16,excepted_endpoints,4
+bsc_r16,exceptions,5
+bsc_r16,hold_slack_ns,0.006452
+bsc_r16,max_delays_ns,1.16257
+bsc_r16,measurement_cycle_engines,53972
+bsc_r16,period_ns,1.16257
+bsc_r16,power_mw,56.7191
+bsc_r16,setup_slack_ns,0.09009
+bsc_r16,synth_cells,42078
+bsc_r16,timed_endpoints,47746
+bsc_r16,wire_length_um,623888
