@@ -303,6 +303,29 @@ scan_ctrl_outputs  BUFx2_ASAP7_75t_R                                            
 =================  ===================================================================================================================  ===============  =======  =======  =======
 
 
+Release 1.6
+-----------
+
+Release 1.6 is laid out again with release 1.4's floorplan, pins, grid, tree rules and spare
+groups. Die, pins, pin order, layers, modes, port budgets and the register map stay as they
+were, and the abstract has the same 297 pins as release 1.4's in name, order, direction, layer
+and shape (``make r16-lef-pins``, run r31). What software and the top level must know:
+
+- A core reset is seen at the fourth ``core_clk`` edge after ``core_rst_n`` falls, two cycles
+  later than before, and ends two cycles later too. The minimum reset length stays 16 cycles.
+- A held beam command no longer holds the next repetition's intake. The FFT's buffer for the
+  time after ``s_last`` (section "Sample link") stays as it was, unless two repetitions in a row
+  are still waiting for their commands.
+- The first-path fields of report word 1 follow the new rule, so a strong beam's first path and
+  power no longer sit near the noise threshold.
+- ``TRP_CFG0`` refuses comb 4 with 6 symbols, and ``ID`` still reads 0xB5C0_0302.
+- Chains 0 to 6 hold 1,533 or 1,534 flops and chain 7 holds 267. Test programs take release
+  1.6's chain file.
+- The integration figures of release 1.6 (``make r16-integration-figures``) have not been made yet.
+
+``make r16-handoff`` builds its views into ``build/r16/bsc/handoff/`` from its sign-off run, as
+for release 1.4, and ``make r16-views`` compares the timing views with flat timing. They have not been run on release 1.6 yet.
+
 Release 1.5 (ECO 2 on release 1.4)
 ----------------------------------
 

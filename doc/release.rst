@@ -85,6 +85,9 @@ or rests on an estimate.
 - Low-power implementation, release 1.4: the spare check's worst figure (23.87 um) leaves 1.1
   um to the 25 um limit at the seam between a row S channel group and the band row above it (run
   r26). The chain rule for a fix that stitches spare flops is tested on ECO 2 (run r29).
+- Release 1.6: the items of section "Known limits of 1.6" below, chiefly the first-path rule's
+  limits, the 7 to 9 cycles of margin in the ``s_ready`` bound with a held beam command, the
+  cases left untested, and CI's time.
 - ECO 2 (release 1.5): ``make signoff`` from a fresh clone (run r30) passed the four other
   configurations and failed ``bsc_eco2`` on a missing prerequisite. ECO 2's sign-off passed
   in the same clone once ``eco2-signoff`` built the patched copy and its synthesis first; a
@@ -99,6 +102,145 @@ or rests on an estimate.
 - ECO 2: sign-off's DRC runs on samples of windows, so covering the 18 windows that hold a
   shape of a changed net took the default draw and seeds 1 to 14 (all clean, run r29). The
   ECO layout's other windows are checked only as far as those draws reached.
+
+Release 1.6
+-----------
+
+Release 1.6 is the delivered design. It is release 1.5's function with five faults mended
+(Uzhhorod-BSC plan, section "Release 1.6: mends of release 1.5 on a layout of its own"), laid
+out again with the low-power flow, floorplan, pins, grid, tree rules, clock gates and spare
+groups. The source is ECO 2's patched copy with ``r16/r16.patch`` on top (``build/r16/src``),
+and ``signoff/bsc_r16.toml`` signs it off with the low-power limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault of release 1.5
+     - what release 1.6 does
+     - bench test, first error line on release 1.5's RTL
+   * - a strong path's sidelobe is reported as its first path, with about the threshold's power
+     - a bin must also be above the peak power less 9 dB, and the first path climbs its lobe
+     - ``first_path``: strong beam first path at bin 590, outside the main lobe 700 +- 7
+   * - a held beam command holds the next repetition's clear past the ``s_ready`` bound
+     - the measured repetition waits for its command in one of two waiting records
+     - ``held_beam``: s_ready still low 27155 cycles after the last beat of held repetition 1
+       with beam_ready low, the bound is measurement_cycles 26898 plus 256
+   * - a twiddle write cut by a core reset is answered SLVERR but written
+     - a window write is acknowledged in the cycle in which it is issued
+     - ``twiddle_reset_cut``: high half taken 3 cycles before the pin fell, answered SLVERR, word
+       reads the new value
+   * - the control port takes an access in the first cycles of a core reset
+     - the core flag trails its synchronizer by two flops, and the slave raises a ready only
+       with no core reset due
+     - ``ready_core_reset``: control ready high in a core cycle after s_ready fell to the core
+       reset
+   * - ``TRP_CFG0`` takes comb 4 with 6 symbols
+     - the pair is refused
+     - ``cfg0_pairs``: write 0648d081 to 0130 with strobe f answered 0, expected 2
+
+Visible changes for software and the top level: a core reset is seen two core cycles later at
+every core port, the first-path fields follow the new rule, ``TRP_CFG0`` refuses one more pair,
+and a held beam command no longer holds the next intake. ``ID`` still reads version 3.
+
+Layout run
+~~~~~~~~~~
+
+``make r16-final THREADS=8`` and ``make r16-signoff`` ran in the working tree (run r31). Three
+layouts were made. The first, with the control readys gated by the core flag, missed setup by
+67.0 ps on the core flag to ``ctrl_awready``, which led to the mend above. The second passed
+sign-off (28 checks) and stopped the own checks at clock insertion, 15.2 ps apart. Its sign-off
+also found ``ctrl_awaddr[3]`` without a port buffer in the layout before, which
+``flow/port_buffers.tcl`` now restores after the resizer. The delivered layout is the second
+with three buffers of the ctrl_clk delay chain turned into the SLVT flavour in the final stage
+(``CTRL_CLOCK_TRIM``), which leaves every wire as routed. Its sign-off gave SIGNOFF PASS (28 checks) before the ctrl_clk trim; the trimmed layout's sign-off with the release bars had not ended when this was written.
+Release 1.4's final DEF rebuilt unchanged (113b66f8...) under the new port buffer step.
+
+Figures of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.6 (r31)
+     - release 1.5 (r29, r30)
+   * - setup at SS / hold, worst (sign-off)
+     - +90.1 / +6.5 ps
+     - +85.5 / +5.8 ps
+   * - power on the workload at TT, logic part
+     - 56.72 mW, 12.65 mW
+     - 56.42 mW, 12.40 mW
+   * - clock insertion at SS, ``core_clk`` / ``ctrl_clk``
+     - 265.8 / 270.0 ps, 4.2 ps apart
+     - 277.3 / 281.8 ps, 4.5 ps apart
+   * - static IR drop, VDD / VSS
+     - 0.36% VDD, 0.32% VSS
+     - 0.55% / 0.57%
+   * - cells at synthesis, flops
+     - 42,078, 11,008
+     - 41,086 (release 1.4: 41,154 and 10,663)
+   * - measurement cycles at 2 engines
+     - 26,986 (53,972 with the engines)
+     - 26,934 (53,868)
+   * - spares used / unused, worst distance
+     - 0 / 840, 24.03 um
+     - 8 / 832, 43.98 um
+   * - scan chains
+     - 1,533 to 1,534 flops, 267 in chain 7
+     - 1,484 to 1,485, 267 in chain 7
+   * - global route, edges over the derated capacity
+     - 9
+     - 7
+   * - coverage, lines / branches
+     - 99.5% / 98.7%
+     - 
+   * - sign-off mutant survivors
+     - 7, 16, 107
+     - 0, 6, 16, 107
+
+Hand-off
+~~~~~~~~
+
+The hand-off views of release 1.6 (``make r16-handoff r16-views``) have not been built yet.
+
+Known limits of 1.6
+~~~~~~~~~~~~~~~~~~~
+
+- The first-path rule reports no path more than 9 dB below the peak, can take sidelobes of
+  several strong paths that add up above the floor, can stop its climb a bin early at a dip in
+  the lobe (``close`` descriptor 3 stops at bin 191 against a channel at 194), and climbs two
+  paths closer than a main lobe as one. A tie ends the climb.
+- The ``close`` case keeps its samples byte-identical by lighting descriptors 2 and 3 as beam 1
+  while their command now says beam 0, and the workload check allows one bin more (1,079
+  against 1,078).
+- The ``s_ready`` bound with a held beam command holds by 7 to 9 cycles, since it rests on the
+  detection-to-report path being a few cycles longer than the clear's start. At ``ws`` 1023,
+  detection takes up to about 384 more cycles, so the bound holds only with that repetition's
+  own measurement time, as in release 1.5. ``held_beam`` uses the late case's TRP 9
+  configuration and slot on TRP 3, so that its first path and peak differ, rather than the
+  issue's nid 9, slot 1 and symbol 1; the bound does not depend on them.
+- Not tested: a core reset with both waiting records full, a record whose command is accepted
+  while older ones still wait, a report drop or ``rpt_ready`` held low for a waiting record's
+  report, tracker window accesses during such updates, seven live descriptors, and one engine.
+  The model refuses scenes with waiting records, so no model case covers them.
+- ``STATUS`` measuring rises one cycle after a clear starts, as in release 1.5.
+- The twiddle write mend relies on the register file deciding on a control edge and the
+  twiddle memory's reset trailing the core flag by a cycle; ``twiddle_reset_cut`` would catch a
+  change of either. A tracker write cut by a core reset is argued, not tested, and so is a
+  twiddle cut with a slow ``bready``.
+- A core reset is seen two core cycles later than in release 1.5, and the control readys are
+  low in the two core cycles before the core flag falls. Both resets together inside that
+  window are not tested.
+- ``ID`` reads version 3 as in release 1.5.
+- At 4 engines the checked-in cases (made for 2 engines) fail ``late``, ``windows`` and
+  ``ctrl_reset`` in release 1.5 and 1.6 alike, and ``id_version`` expects two engines. The five
+  new tests pass at 4 engines.
+- The ctrl_clk delay chain is still sized on placement estimates; the trim of three buffers is
+  set for this layout from its own routed parasitics.
+- Only sign-off's default DRC draw of 100 windows ran on this layout.
+- CI took 57 min 39 s from a fresh clone on a shared machine (run r31), far above the aim of
+  about 20 minutes; the simulator's compile of the grown bench, made once each for the bench,
+  coverage and mutants, takes most of it. A run on an idle machine was not made.
 
 Release 1.5
 -----------
@@ -1012,7 +1154,13 @@ Known limits
 Rebuilding
 ~~~~~~~~~~
 
-Release 1.5, from a clone of commit a5bc88f or later with ``build/`` a link to an empty folder::
+Release 1.6, from a clone of the release 1.6 commit with ``build/`` a link to an empty folder::
+
+    make r16-signoff SIGNOFF_FLAGS=--release   # release 1.6's layout, sign-off and own scripts
+    make r16-handoff r16-views                 # its views, checked
+    make r16-integration-figures r16-worst-paths
+
+Release 1.5, from a clone of a commit from a5bc88f to 2006718 with ``build/`` a link to an empty folder::
 
     make signoff SIGNOFF_FLAGS=--release   # releases 1.0, 1.1, the speed grade, 1.4 and ECO 2, own scripts
     make eco2-handoff eco2-views           # ECO 2's views, checked
