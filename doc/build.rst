@@ -176,3 +176,7 @@ runs two streams side by side, and neither remakes the other's stamps.
 
 Release 1.0's mutants and the mutants, flow and unit proofs of the speed grade and the
 low-power implementation run in ``make signoff`` only, because their RTL no longer changes.
+A fresh clone of commit 1d64f38 with an empty ``HOME`` on 8 threads passed in 57 min 39 s on a
+machine that was running a layout and its checks at the same time (run r31), far above the aim
+of about 20 minutes. Release 1.6's function groups took 2,973 s of it, mostly the simulator's
+compile of the bench for the bench, coverage and mutant runs. No run on an idle machine was made.

@@ -152,7 +152,9 @@ sign-off (28 checks) and stopped the own checks at clock insertion, 15.2 ps apar
 also found ``ctrl_awaddr[3]`` without a port buffer in the layout before, which
 ``flow/port_buffers.tcl`` now restores after the resizer. The delivered layout is the second
 with three buffers of the ctrl_clk delay chain turned into the SLVT flavour in the final stage
-(``CTRL_CLOCK_TRIM``), which leaves every wire as routed. Its sign-off gave SIGNOFF PASS (28 checks) before the ctrl_clk trim; the trimmed layout's sign-off with the release bars had not ended when this was written.
+(``CTRL_CLOCK_TRIM``), which leaves every wire as routed. Its sign-off with the release bars
+(``make r16-signoff SIGNOFF_FLAGS=--release``) gave SIGNOFF PASS with 29 checks, the record check
+finding the 19 recorded figures of the untrimmed run again, and every own script passed.
 Release 1.4's final DEF rebuilt unchanged (113b66f8...) under the new port buffer step.
 
 Figures of release 1.6

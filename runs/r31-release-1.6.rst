@@ -45,7 +45,7 @@ Layouts
        ``flow/port_buffers.tcl`` SIGNOFF PASS, 28 checks, final DEF dcd15cf2...
    * - the same with the ctrl_clk trim (fa0d29f)
      - +90.1 / +5.0 ps
-     - final DEF 3c9212a0..., SIGNOFF PASS (28 checks) before the ctrl_clk trim; the trimmed layout's sign-off with the release bars had not ended when this was written
+     - final DEF 3c9212a0..., SIGNOFF PASS with the release bars (29 checks), own scripts pass
 
 The gate on the control readys needed a path from a core flop launched at the middle of a
 control cycle to a control output, which has one core period less the 1,050 ps budget, about
@@ -82,7 +82,16 @@ stayed. ``CTRL_CLOCK_TRIM=3`` does this in the final stage::
 Sign-off
 --------
 
-The first sign-off (``--record``, untrimmed layout) gave SIGNOFF PASS with 28 checks in 5,000 s; the record check wrote its 17 figures. The sign-off of the trimmed layout with the release bars had not ended when this was written.
+The first sign-off (``--record``, untrimmed layout) gave SIGNOFF PASS with 28 checks; the record
+check wrote its figures. ``make r16-signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=14 THREADS=8`` on
+the trimmed layout gave (77 min with the own scripts after it)::
+
+    SIGNOFF PASS bsc_r16: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: ... power_mw=56.72 period_ns=1.1626 setup_slack_ns=0.09009 hold_slack_ns=0.006452 ... measurement_cycle_engines=53972
+
+The trim moved no sign-off figure: setup +90.1 ps (a butterfly path), hold +6.5 ps (a scan input
+at FF), 56.72 mW, IR 0.36% VDD and 0.32% VSS, coverage 99.5% of lines and 98.7% of branches, and
+the survivors 7, 16 and 107.
 
 Function groups of the untrimmed layout's run (the function is the same): bench 16 of 16,
 coverage 99.5% of lines and 98.7% of branches, mutants within the bar with survivors 7 (the
@@ -93,7 +102,16 @@ now fails ``best`` (read of 0238 gave 80000000, expected 80000001).
 Own scripts
 -----------
 
-On the untrimmed layout every own script passed up to clock insertion: the five cases on both RTLs, scan flush of 11,004 flops in 8 chains, the four-state runs, equivalence of the final netlist with the RTL (EQUIVALENT), grid and layers, SLVT 4.4%, floorplan and scan (1,533 to 1,534 flops in the core chains, 267 in chain 7), the placed-design check, the spare check (worst 24.03 um) and their bad inputs, the abstract's 297 pins equal to release 1.4's, power split (logic 12.65 mW of 56.72 mW) and gate list (108 gates).
+All passed on the trimmed layout (``runs/excerpts/r31-release.txt``): the five cases on both RTLs,
+scan flush through 8 chains (1,598 cycles), the four-state runs of the RTL and the final netlist,
+equivalence of the final netlist with the RTL (EQUIVALENT, tool log in
+``tools/logs/r31-eqcheck.txt``), grid, layers and SLVT (4.4% of 53,182 cells), floorplan and scan
+(1,533 to 1,534 flops in the core chains, 267 in chain 7, 112 tied spare flops set aside), the
+placed-design check on the placed and final DEFs, the spare check on both (840 spares unused,
+worst distance 24.03 um) and their bad inputs, the abstract's 297 pins equal to release 1.4's,
+power split (logic 12.65 mW of 56.72 mW), gate list (108 gates), clock insertion (4.2 ps apart)
+and the macro clock check, each with its bad input. Release 1.4's final DEF, rebuilt for the pin
+comparison, came out as before (113b66f8...).
 
 CI
 --

@@ -29,3 +29,4 @@ r27,2026-12-24,2c2dff6,release,85.5,0,5.7,7,0,8192,52014,release 1.4 from a fres
 r28,2026-12-24,37ae8d1,drc,,,,,0,,,release 1.4 low-power layout: sign-off's DRC with seeds 1-4 beside the default draw covers 237 of 496 windows with no judged marker
 r29,2026-12-25,d486307,eco,85.5,0,5.8,0,0,8192,52014,ECO 2 on release 1.4's routed database (metal only: 8 spares of groups 7 8 52; 21 nets rerouted M2-M5 against all other nets held as special wiring; V5-M7 identical): SIGNOFF PASS of bsc_eco2 with 29 checks; ctrl inputs +819.7 ps (1.4 +900.4); leaf arrival +0.3 to +1.1 ps; own equivalence check of the final netlist gave no answer so the proof runs in two steps; eco2-views fails (ctrl_awvalid hold view 15.3 ps pessimistic at SS); DRC default + seeds 1-14 clean and cover all 18 windows with a changed net; CI 22 min 27 s
 r30,2026-12-25,5b484be,release,85.5,0,5.8,0,0,8192,52014,release 1.5 from a fresh clone: make signoff gave SIGNOFF PASS for bsc (29) bsc_eco1 (30) bsc_983 (29) and bsc_lp (29) in 177 min and SIGNOFF FAIL for bsc_eco2 (no patched copy or synthesis: a missing make prerequisite); at a5bc88f in the same clone make eco2-signoff gave SIGNOFF PASS (30 incl. record) and own checks pass in 59 min; all five final DEFs as before; ECO 2 views rebuilt with joint-input timing off within -1.1/+1.0 ps of flat timing; final netlist proved against the patched synthesis in the checker; CI from a fresh clone of 4c7577c 17 min 19 s
+r31,2026-12-25,fa0d29f,release,90.1,0,6.5,9,0,8390,53182,release 1.6 (five mends of release 1.5) on its own low-power layout: first layout -67.0 ps (core flag gate on ctrl_*ready) so the core flag moved two flops later; ctrl_awaddr[3] port buffer restored after the resizer; ctrl_clk 15.2 ps after core_clk so 3 delay-chain buffers on SLVT in the final stage (4.2 ps apart); SIGNOFF PASS bsc_r16 with the release bars (29 checks) and own scripts pass; survivors 7 16 107; coverage 99.5/98.7%; CI from a fresh clone 57 min 39 s on a shared machine

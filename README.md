@@ -67,7 +67,7 @@ implementations and of release 1.5 are in [Uzhhorod-BSC releases](doc/release.rs
 | speed grade 983.04 MHz | `signoff/bsc_983.toml` | 1.2 (run r21) | r30, SIGNOFF PASS, final DEF unchanged | `doc/bsc_983_layout.png` |
 | low-power, tape-out base of 1.5 | `signoff/bsc_lp.toml` | 1.3 (runs r24, r25); 1.4 with spare cells (run r27) | r30, SIGNOFF PASS; final DEF rebuilt unchanged in r31 | `doc/bsc_lp_layout.png`, `doc/bsc_lp_spares.png` |
 | release 1.5, ECO 2 on 1.4 (metal only) | `signoff/bsc_eco2.toml` | 1.5 (runs r29, r30) | r30, SIGNOFF PASS; its layout targets run at commit 2006718 | `doc/bsc_eco2_layout.png`, `doc/bsc_eco2_change.png` |
-| release 1.6, the delivered design | `signoff/bsc_r16.toml` | 1.6 (run r31) | r31, SIGNOFF PASS (28 checks) before the ctrl_clk trim; the trimmed layout's sign-off with the release bars had not ended when this was written | `doc/bsc_r16_layout.png`, `doc/bsc_r16_spares.png` |
+| release 1.6, the delivered design | `signoff/bsc_r16.toml` | 1.6 (run r31) | r31, SIGNOFF PASS with the release bars (29 checks), own scripts pass | `doc/bsc_r16_layout.png`, `doc/bsc_r16_spares.png` |
 
 ECO 2's synthesis, net list, route, sign-off, checks and hand-off targets were taken out of the
 Makefile when release 1.6 got a layout of its own. Its scripts and `signoff/bsc_eco2.toml` stay
