@@ -321,10 +321,30 @@ and shape (``make r16-lef-pins``, run r31). What software and the top level must
 - ``TRP_CFG0`` refuses comb 4 with 6 symbols, and ``ID`` still reads 0xB5C0_0302.
 - Chains 0 to 6 hold 1,533 or 1,534 flops and chain 7 holds 267. Test programs take release
   1.6's chain file.
-- The integration figures of release 1.6 (``make r16-integration-figures``) have not been made yet.
+- Clock insertion at SS, timed flat from a 0 ps edge at each clock pin, is 241.0 ps on average
+  to ``core_clk``'s registers and 264.7 ps to ``ctrl_clk``'s (release 1.4: 270.1 and 276.2 ps),
+  so the top balances this block about 29 ps earlier than release 1.4. The project's own check,
+  with the flow's constraints, gives 265.8 and 270.0 ps, 4.2 ps apart.
 
 ``make r16-handoff`` builds its views into ``build/r16/bsc/handoff/`` from its sign-off run, as
-for release 1.4, and ``make r16-views`` compares the timing views with flat timing. They have not been run on release 1.6 yet.
+for release 1.4, and ``make r16-views`` compares the timing views with flat timing. The SDC read back within -1.41 to +1.37 ps of sign-off in both modes at SS, TT and FF, the abstract
+lists 295 signal pins on M5 and 2 supply pins on M7, and the timing views lie within -0.9 to
++0.9 ps of flat timing at every corner (run r31). The figures below come from release 1.6's
+layout, timed flat as in section "Clock insertion and port loads" (``make
+r16-integration-figures``, run r31).
+
+====================================================  =====================  =====================  =====================
+clock                                                 SS                     TT                     FF
+====================================================  =====================  =====================  =====================
+core_clk to 10,739 registers                          202.4 / 241.0 / 278.9  149.8 / 178.6 / 210.6  118.7 / 143.4 / 172.0
+core_clk to 22 SRAM clock pins                        167.3 / 210.2 / 238.4  118.8 / 152.2 / 175.6  91.7 / 119.9 / 140.7
+core_clk, largest transition at a register clock pin  43.5                   31.8                   26.2
+core_clk, spread over 172 port registers              35.9                   31.2                   29.2
+ctrl_clk to 269 registers                             246.3 / 264.7 / 284.1  184.2 / 198.1 / 213.9  148.1 / 159.8 / 173.2
+ctrl_clk, largest transition at a register clock pin  31.2                   22.2                   17.9
+ctrl_clk, spread over 94 port registers               3.1                    2.9                    3.5
+====================================================  =====================  =====================  =====================
+
 
 Release 1.5 (ECO 2 on release 1.4)
 ----------------------------------

@@ -113,6 +113,18 @@ power split (logic 12.65 mW of 56.72 mW), gate list (108 gates), clock insertion
 and the macro clock check, each with its bad input. Release 1.4's final DEF, rebuilt for the pin
 comparison, came out as before (113b66f8...).
 
+Hand-off
+--------
+
+``make r16-worst-paths r16-handoff r16-views r16-integration-figures`` after the sign-off: port
+groups at SS and FF as in the README, the hand-off SDC read back within -1.41 to +1.37 ps of
+sign-off in both modes at three corners, 295 signal pins and 2 supply pins in the abstract,
+timing views within -0.9 to +0.9 ps of flat timing, and each bad view rejected. Flat timing from
+a 0 ps edge at the clock pins gives core_clk 241.0 ps and ctrl_clk 264.7 ps on average at SS
+(release 1.4: 270.1 and 276.2 ps), while the own insertion check with the flow's constraints gives
+265.8 and 270.0 ps. The cause of the larger gap between the two methods on this layout was not
+traced.
+
 CI
 --
 

@@ -91,7 +91,7 @@ The full text of each item is in [Uzhhorod-BSC releases, section "Open items"](d
 - The netlist equivalence proofs compare at ports and macro pins, not register by register.
 - Mutant survivor 107 (bank 7's `rd_pending` reset to 1) is unproven, 16 is explained by reading, and 7 is the slave's `kept_addr` mutant proved equivalent in run r13.
 - Global route ends with 9 gcell edges one track over the derated capacity on release 1.6's layout (run r31).
-- Clock insertion is about 40 ps longer than release 1.1's, which the top level must balance.
+- Release 1.6's clock insertion at SS differs from release 1.4's (core_clk about 29 ps earlier in flat timing), which the top level must balance to.
 - `ctrl_irq` under a core reset alone is checked only where a run has an interrupt enabled.
 
 ## Building and testing
