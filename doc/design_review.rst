@@ -20,7 +20,7 @@ First review
      - covered by
    * - Beam command sent too late. With comb 12 and 12 symbols in consecutive slots (7,680 cycles a symbol), repetition i+1 starts 15,360 cycles after the last symbol of i, but its command left only after i's report, 27,384 cycles later.
      - high
-     - The command is due after the previous last beat and goes out by the start minus the switch time. A hold command is sent when that cannot be met. Interface, "Beam command link".
+     - The command is due once the previous last beat has been accepted and the previous command has gone out, and goes out by the start minus the switch time. A hold command is sent when that cannot be met. Interface, "Beam command link".
      - ``test=close``
    * - A faded best beam is never replaced. TRP 2 has beam 17 best at 8,000 and beam 18 at 7,000, within the hysteresis. Beam 17 is then measured at 1,000, filters to 4,500 and stays best.
      - high

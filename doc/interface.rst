@@ -139,11 +139,13 @@ configuration of the descriptor's TRP.
   count are accepted and not stored, and an early ``s_last`` leaves the missing tones at
   their cleared value of zero.
 - After ``s_last``, ``s_ready`` stays low until the transform and the detection of this
-  repetition are done and the next descriptor's clear has finished. This is at most
-  ``measurement_cycles`` plus 256 cycles after the last beat, whatever ``beam_ready`` does,
-  unless the two repetitions before this one both still wait for their beam commands when its
-  detection is done. The next clear then starts at most 8 cycles after the older of the two
-  has finished its tracker update, which needs its command to have been accepted.
+  repetition are done and the next descriptor's clear has finished. This is at most the
+  plan's measurement budget (section "Sequencer": 27,454 cycles at 2 engines, with the
+  transform term scaling as 1 / ``BUTTERFLY_ENGINES``) plus 256 cycles after the last beat,
+  whatever ``beam_ready`` does, unless the two repetitions before this one both still wait
+  for their beam commands when its detection is done. The next clear then starts at most 8
+  cycles after the older of the two has finished its tracker update, which needs its command
+  to have been accepted.
 
 The next repetition's first PRS symbol must come at least ``SPACING`` cycles after the last
 beat of the previous one. A descriptor that breaks this is still measured, and its report
@@ -169,13 +171,17 @@ Every descriptor gets exactly one beam command, sent in descriptor order.
      - not used
 
 The ``repetition`` field is the low 4 bits of the descriptor's sequence number (the report's
-sequence number). The command for a descriptor becomes due once it is the oldest descriptor
-whose last beat has not been accepted (so the previous repetition's last beat has been
-accepted), and then goes out in the first cycle in which either
+sequence number). The command for a descriptor becomes due once the previous descriptor's
+last beat has been accepted and the previous command has gone out (at once for the first
+descriptor after a core reset), and then goes out in the first cycle in which either
 
 - the tracker update (and rescan, if any) of the previous repetition has finished, or no
   previous repetition is still being measured, or
 - ``TIME`` has reached the descriptor's deadline, ``start - SWITCH_TIME``.
+
+An update (for a late repetition, its tracker read) starts once its detection is done, its
+command has been accepted and the tracker has finished the update, rescan and report of every
+earlier repetition.
 
 If the deadline has already passed when the command becomes due, a hold command is sent.
 Otherwise the beam is chosen from the tracker as it stands in that cycle (plan, section
@@ -188,10 +194,9 @@ so for the hold rule above) is late: the panel may have switched during the rece
 and reported with the late flag and the tracker is not updated. A hold command is sent after
 its deadline, so it is always late as well. For a late repetition the tracker word is still
 read, so that report word 3 can carry its stored power, but nothing is written and no
-rescan follows. Its tracker read counts as its update in the next command's send rule, and
-starts once its detection is done, its command has been accepted and the update of every
-earlier repetition has started. The beam of every accepted command, 0 or 1, becomes
-the panel's current beam, which is 0 after a core reset.
+rescan follows. Its tracker read counts as its update in the next command's send rule. The
+beam of every accepted command, 0 or 1, becomes the panel's current beam, which is 0 after a
+core reset.
 
 Report link
 -----------
@@ -338,7 +343,7 @@ Register map
      - ``STATUS``
      - RO
      - 0
-     - [0] ready (tracker clear done), [3:1] descriptors queued, [4] intake active (the descriptor's clear has ended and its last beat has not yet been taken), [5] measuring (from the start of a clear until the tracker update and rescan of that repetition have ended, including a wait for its command), [8:6] reports in the FIFO
+     - [0] ready (tracker clear done), [3:1] descriptors queued, [4] intake active (the descriptor's clear has ended and its last beat has not yet been taken), [5] measuring (from the cycle after a clear starts until the tracker update and rescan of that repetition have ended, including a wait for its command), [8:6] reports in the FIFO
    * - 0x0008
      - ``IRQ_STATUS``
      - W1C
@@ -510,8 +515,9 @@ Window rules:
      - SLVERR, nothing written
    * - tracker
      - an access while an update, a rescan or the clear after reset is in flight
-     - waits until it has finished, then completes. An update is in flight once its detection
-       is done and its command has been accepted, until it has finished.
+     - waits until it has finished, then completes. An update is in flight from its start until
+       it has finished. An access and an update that has not yet started are served in either
+       order.
    * - tracker
      - a write to the word that an update will read next
      - order is free; the update reads the word before or after the write, and the written
@@ -592,10 +598,9 @@ pin at its new level (edge 1), so the flag changes at edge 2. The value after ea
 So with an interrupt enabled and pending, an interrupt controller sees ``ctrl_irq`` high for
 three more ``ctrl_clk`` cycles after the pin falls (the last two of them with the flag already
 low), never unknown, and high again from edge 4 after the release, because the core keeps
-``IRQ_STATUS`` and ``IRQ_ENABLE``. With ``core_rst_n`` as well, the core clears both registers
-and its interrupt flop in the third ``core_clk`` cycle in which the core flag is low, so
-``ctrl_irq`` is low from edge 3 when both pins fall in the same ``core_clk`` cycle, and stays
-low after the release until an interrupt is enabled and pending again.
+``IRQ_STATUS`` and ``IRQ_ENABLE``. With ``core_rst_n`` as well, ``ctrl_irq`` is low from edge
+4, as for ``ctrl_rst_n`` alone, and because the core clears both registers it stays low after
+the release until an interrupt is enabled and pending again.
 
 Scan
 ----

@@ -223,16 +223,14 @@ Known limits of 1.6
   while their command now says beam 0, and the workload check allows one bin more (1,079
   against 1,078).
 - The ``s_ready`` bound with a held beam command holds by 7 to 9 cycles, since it rests on the
-  detection-to-report path being a few cycles longer than the clear's start. At ``ws`` 1023,
-  detection takes up to about 384 more cycles, so the bound holds only with that repetition's
-  own measurement time, as in release 1.5. ``held_beam`` uses the late case's TRP 9
-  configuration and slot on TRP 3, so that its first path and peak differ, rather than the
-  issue's nid 9, slot 1 and symbol 1; the bound does not depend on them.
+  detection-to-report path being a few cycles longer than the clear's start. ``held_beam``
+  uses the late case's TRP 9 configuration and slot on TRP 3, so that its first path and peak
+  differ, rather than the fault's own scene (nid 9, slot 1, symbol 1); the bound does not
+  depend on them.
 - Not tested: a core reset with both waiting records full, a record whose command is accepted
   while older ones still wait, a report drop or ``rpt_ready`` held low for a waiting record's
   report, tracker window accesses during such updates, seven live descriptors, and one engine.
   The model refuses scenes with waiting records, so no model case covers them.
-- ``STATUS`` measuring rises one cycle after a clear starts, as in release 1.5.
 - The twiddle write mend relies on the register file deciding on a control edge and the
   twiddle memory's reset trailing the core flag by a cycle; ``twiddle_reset_cut`` would catch a
   change of either. A tracker write cut by a core reset is argued, not tested, and so is a

@@ -19,8 +19,8 @@ r16-bench-base``)::
     ERROR cycle 4360: control ready high in a core cycle after s_ready fell to the core reset
     ERROR cycle 554: write 0648d081 to 0130 with strobe f answered 0, expected 2
 
-On the issue's sidelobe scene the strong beam now reports bin 700 at about 66,000, 64 times the
-weak beam, and the tracker keeps the strong beam. In ``held_beam`` the next first beat is taken
+On the first-path fault's sidelobe scene the strong beam now reports bin 700 at about 66,000,
+64 times the weak beam, and the tracker keeps the strong beam. In ``held_beam`` the next first beat is taken
 27,147 cycles after the held repetition's last beat, against a bound of 27,155. Normal operation
 traces cycle-identical to release 1.5 on all sign-off lines with the waiting records in.
 
